@@ -71,7 +71,7 @@ package mrg_pkg;
 
   // Banks 0 to key_banks/2-1 form the north row, the rest the south row.
   function automatic logic key_row(input int runs, input logic [RUN_BITS-1:0] run);
-    return (int'(run) / 2) >= (key_banks(runs) / 2);
+    return (run >> 1) >= RUN_BITS'(key_banks(runs) / 2);
   endfunction
 
 endpackage
