@@ -11,8 +11,9 @@ runs against engines that are wrong on purpose, each by one rule (the keep
 rule inverted, the filter carried across jobs, oldest version first, the run
 order reversed, a snapshot not seeing its own sequence number, every deletion
 dropped at the bottommost level, key_len wrapped instead of clamped), and
-with a wrong ring packing, tie rule or filter formulation swapped in. Each
-of these must fail at least one check, which shows that the checks can fail.
+with a wrong ring packing, tie rule or filter formulation swapped in, or
+with the generator's run count lowered. Each of these must fail at least one
+check, which shows that the checks can fail.
 """
 
 import contextlib
@@ -24,6 +25,7 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases  # noqa: E402
 import mrg_model as model  # noqa: E402
 
 CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -339,6 +341,18 @@ def check_cases_against_oracle(_engine):
         assert committed == expected, f"{name}: expected outputs differ from the oracle"
 
 
+def check_case_runs(_engine):
+    """Committed cases use only the runs that the engine is built with."""
+    engine_mask = (1 << gen_cases.ENGINE_RUNS) - 1
+    for name in CASE_NAMES:
+        for number, job in enumerate(model.read_case(os.path.join(CASE_DIR, f"{name}.hex")), 1):
+            mask = job["config"].run_mask
+            assert mask & ~engine_mask == 0, \
+                f"{name} job {number}: run mask {mask:#06x} names a run at or above {gen_cases.ENGINE_RUNS}"
+            outside = sorted(run for run in set(job["beats"]) | job["ended"] if run >= gen_cases.ENGINE_RUNS)
+            assert not outside, f"{name} job {number}: beats of runs {outside}"
+
+
 def check_ring_layout(_engine):
     """Ring word bit positions."""
     config = model.Config(run_mask=0x8001, level=True,
@@ -397,7 +411,7 @@ ENGINE_CHECKS = [
     check_random_jobs,
     check_case_files,
 ]
-MODEL_CHECKS = [check_cases_against_oracle, check_ring_layout, check_tie_rule]
+MODEL_CHECKS = [check_cases_against_oracle, check_case_runs, check_ring_layout, check_tie_rule]
 
 
 # engines that are wrong on purpose
@@ -461,6 +475,7 @@ WRONG_FUNCTIONS = [
     ("pack_ring with valid below seq", model, "pack_ring", ring_valid_below_seq),
     ("ties on equal tag alone", model, "ties", ties_on_tag_alone),
     ("oracle keeping every version", sys.modules[__name__], "oracle", oracle_keeping_every_version),
+    ("engine of 8 runs", gen_cases, "ENGINE_RUNS", 8),
 ]
 
 

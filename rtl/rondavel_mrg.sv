@@ -8,7 +8,7 @@
 module rondavel_mrg
   import mrg_pkg::*;
 #(
-  parameter int RUNS = 16,
+  parameter int RUNS = 12,
   localparam int KEY_BANKS = key_banks(RUNS),
   localparam int VAL_BANKS = value_banks(RUNS)
 ) (
