@@ -7,8 +7,10 @@ Each fault below was shown with a failing case worked through the plan, and
 the plan now carries all the fixes. Rows 1 to 21 come from the review of the
 plan. Rows 22 to 27 come from a second review of the plan, made after the
 rules for ports, resets and the control ring had been fixed. Bench runs are
-named by their plusargs. A covering run marked planned has not been made
-yet, and the runs table records it once it has.
+named by their plusargs. Every bench run named below passes on the RTL at
+``RUNS = 12`` under ``signoff run --only lock,design,bench,coverage,mutants``.
+A covering run marked planned has not been made yet, and the runs table
+records it once it has.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ yet, and the runs table records it once it has.
      - 5 entries and 5 credits a run, which gives 0.92 to 0.93 in the same
        model
      - ``workload`` and ``workload_slow_credits``, both printing cycles
-       lost to starvation (planned)
+       lost to starvation. Both pass, at 868 and 865 records per 1,000
+       cycles
    * - 2
      - The records of job 2 start about 20 cycles after job 1 ends, long
        before a ring load can give them their own level flag and snapshots,
@@ -36,14 +39,14 @@ yet, and the runs table records it once it has.
      - a ring update arms the next job, and no head of that job merges
        until that job has started with its configuration
      - ``jobs``, with the update after the first job ends and during it
-       (planned)
+       (passes)
    * - 3
      - Job 1 ends with key K at seq 100 and job 2 starts with K at seq 50.
        The filter sees the same key and mask and drops job 2's only version
      - serious
      - the filter forgets its previous record at the end-of-merge beat and
        at reset
-     - ``jobs``, with a job boundary inside one key (planned)
+     - ``jobs``, with a job boundary inside one key (passes)
    * - 4
      - With ``wr_ready`` low for a few hundred cycles one run keeps
        winning, its credits come back, and after 28 unfetched winners
@@ -52,7 +55,7 @@ yet, and the runs table records it once it has.
      - the merge stalls while the fetch queue is full, and fetch holds at
        most 27 winners (ours holds at most ten)
      - ``backpressure``, ``wr_ready`` low for 400 cycles while one run
-       streams (planned)
+       streams (passes)
    * - 5
      - ``rd_ready`` from a flop with a synchronous reset stays high for the
        edge at which ingest clears, so the DMA counts a beat and a credit
@@ -62,7 +65,7 @@ yet, and the runs table records it once it has.
        moment ``rst_n`` falls, and ``rst_n`` also resets the engine's DMA
        channels, which restart from 5 credits
      - ``core_reset``, with ``rd_valid`` high during reset and an access
-       in the first cycle after (planned)
+       in the first cycle after (passes)
    * - 6
      - A second update or a ring reset changes the ring register while the
        core copies it at a job boundary, and a torn run mask hangs the
@@ -72,8 +75,9 @@ yet, and the runs table records it once it has.
        pulse detected by its rising edge, the core captures into a pending
        copy within half a ring period and moves it to the active copy at a
        job start, and a ring reset neither arms nor changes the pending copy
-     - ``jobs`` (two updates in one job), ``ring_reset`` and ``core_reset``
-       in each cycle of the transfer (planned)
+     - ``jobs`` (two updates in one job), ``ring_reset`` in each ring cycle
+       around an update, and ``core_reset``, which sweeps the reset over the
+       ring-to-core transfer (all pass)
    * - 7
      - The run queue flops span three scan groups, so merge paths between
        groups become 1 ns setup or hold checks under the staggered shift
@@ -98,15 +102,16 @@ yet, and the runs table records it once it has.
      - moderate
      - key reads are arbitrated per row, tie before fetch, and a tie in one
        row reads in two cycles
-     - ``versions`` and ``ties``, with an assertion of one grant per row a
-       cycle (planned)
+     - ``versions`` and ``ties`` pass. The assertion of one grant per row
+       a cycle is not written yet (planned)
    * - 10
      - Gated flops miss the synchronous reset, because their gate is closed
        while reset is high
      - moderate
      - the reset is part of every gate's enable
-     - ``core_reset`` while gated registers hold data, and the four-state
-       reset simulation (planned)
+     - ``core_reset`` in mid-traffic, while gated registers hold data
+       (passes), and the four-state reset simulation, which passes under
+       the power-up rule for ``rst_n``
    * - 11
      - Over a macro row only M6 runs east to west (731 tracks), and two
        256-bit buses and the vref bus need 107% of what is left
@@ -142,7 +147,8 @@ yet, and the runs table records it once it has.
        setting is a ceiling at twice it because synthesis settings alone
        move the count by half. The size is steered by ``RUNS`` against the
        placed count
-     - first synthesis cell count (planned)
+     - first synthesis: 89,062 cells at 16 runs and 74,036 at 12, both
+       under the ceiling. The placed count is planned
    * - 16
      - The merge loop has about 960 ps once the unshared clock derate and
        real flop overhead are counted, not 1,000, and LVT does not fit
@@ -153,9 +159,10 @@ yet, and the runs table records it once it has.
      - The size tally missed read registers, tie keys, fetch, hold cells and
        the clock tree
      - minor
-     - a tally by unit, now about 23,400 flops and 75,000 instances at 16
-       runs
-     - first synthesis cell count (planned)
+     - a tally by unit, now about 19,800 flops at 12 runs. The first
+       synthesis gave 89,062 cells at 16 runs, so the run count was set to
+       12 (six key banks, three value banks), which the requirements allow
+     - first synthesis at 12 runs: 74,036 cells, 20,134 flops
    * - 18
      - SRAM power is counted twice, because the macro Liberty already
        charges 1.345 pJ on every clock edge
@@ -167,13 +174,14 @@ yet, and the runs table records it once it has.
      - minor
      - an empty mask means the engine is idle
      - ``empty_runs``, including a period under the default empty mask
-       (planned)
+       (passes)
    * - 20
      - The ring has no ready, so shifts right after ``rst_ring_n`` rises
        are lost
      - minor
      - the specification gives the first ring edge at which a shift acts
-     - ``ring_reset``, with a load at that distance (planned)
+     - ``ring_reset``, with a load at that distance after a release in
+       step with ``clk_ring`` (passes)
    * - 21
      - The kit has no MUX2, so the clock mux as planned cannot be built
      - minor
@@ -186,7 +194,7 @@ yet, and the runs table records it once it has.
      - one armed flag, set by a capture, cleared by the move to the active
        copy and untouched by the end-of-merge beat. A capture in the cycle
        of a start keeps it set
-     - ``jobs``, with the update during the first job (planned)
+     - ``jobs``, with the update during the first job (passes)
    * - 23
      - Heads of runs outside the current job are never compared with each
        other, so the next job starts with an unknown order
@@ -194,7 +202,7 @@ yet, and the runs table records it once it has.
      - an uncompared flag on each head0, served one a cycle, and no winner
        while a head of an active run is flagged
      - ``jobs`` and ``empty_runs``, with records of the next job queued
-       during a job (planned)
+       during a job (both pass)
    * - 24
      - No mode times the ``scan_en`` transition, so the last shift or the
        capture can see it change
@@ -210,16 +218,16 @@ yet, and the runs table records it once it has.
      - serious
      - a load bit in each engine's ring word, cleared by the update and by a
        ring reset, so an engine captures only when its own bit is set
-     - ``jobs``, with an update that has the load bit clear, and
-       ``ring_reset`` (planned)
+     - ``jobs``, whose status reads are updates with the load bit clear,
+       and ``ring_reset`` (both pass)
    * - 26
      - An asynchronous assertion of the ring reset changes the ring
        register while the core captures it
      - serious
      - the ring reset is synchronized on assertion and release and timed as
        a ``clk_ring`` path, and the minimum length counts the extra edges
-     - ``ring_reset`` in each cycle of the transfer, and ``both_resets``
-       (planned)
+     - ``ring_reset`` in each ring cycle around an update, and
+       ``both_resets`` (both pass)
    * - 27
      - A core reset released during an update pulse gives a late capture of
        a ring register that the host is already shifting
@@ -228,5 +236,5 @@ yet, and the runs table records it once it has.
        flop is set by the reset so a pulse still high at release is not
        taken, and an update during a core reset is refused and shown in the
        status
-     - ``core_reset`` released in each cycle of the request pulse, and
-       ``both_resets`` (planned)
+     - ``core_reset``, which sweeps the reset over the ring-to-core
+       transfer, and ``both_resets`` (both pass)

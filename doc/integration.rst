@@ -48,7 +48,7 @@ Read DMA
 ========
 
 ``rst_n`` must also reset this engine's read DMA channel. After the reset
-the channel holds 5 credits for each of the 16 runs, and it spends one on
+the channel holds 5 credits for each of the 12 runs, and it spends one on
 each beat it sends for a run, end-of-run markers included. The engine
 returns the credits on ``rd_credit_valid`` and ``rd_credit_run``, at most one
 a cycle and without a ready, so the channel must take one in any cycle.
@@ -59,8 +59,9 @@ follow a marker at once.
 
 The engine keeps its sustained rate (at least 0.85 records per cycle) while
 the channel answers a returned credit with the next beat of that run within
-12 cycles. A run that wins its five queued records before the next beat
-arrives stalls the whole merge, so slower answers lower the rate.
+12 cycles. The margin at 12 cycles is small (RONDAVEL-MRG specification,
+section Throughput). A run that wins its five queued records before the next
+beat arrives stalls the whole merge, so slower answers lower the rate.
 
 
 Write DMA
@@ -97,7 +98,8 @@ status (armed, busy, core in reset). Shifting in the next configuration at
 the same time costs nothing extra.
 
 After ``rst_ring_n`` rises, the first shift or update must come at the
-third rising ``clk_ring`` edge or later.
+fourth rising ``clk_ring`` edge or later. The third edge is enough only when
+``rst_ring_n`` is released in step with ``clk_ring``.
 
 
 Resets
@@ -107,9 +109,13 @@ Resets
 asynchronous, must stay low for at least 4 ``clk`` cycles with ``clk``
 running, and may be used alone in the middle of traffic. ``rst_ring_n``
 resets the ring and must stay low for at least 2 ``clk_ring`` cycles with
-``clk_ring`` running. The two are independent and may overlap in any order.
-An update made while ``rst_n`` is low is refused, so after a core reset the
-host loads and updates the engine again.
+``clk_ring`` running. The two are independent and may overlap in any order,
+except that at power-up ``rst_n`` must stay low until the third rising
+``clk_ring`` edge after ``rst_ring_n`` falls. An update made while ``rst_n``
+is low is refused, and a configuration captured or being captured when
+``rst_n`` falls is dropped. Because every update clears the load bit, the
+host must then shift the whole word in again with load set before it
+updates.
 
 
 Clocks

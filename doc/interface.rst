@@ -321,9 +321,10 @@ reads the status at no extra cost.
 Resets
 ======
 
-The two resets are independent and may overlap in any order. For each reset,
-E1 below is the first rising edge of the named clock at which the reset pin
-is sampled high.
+The two resets are independent and may overlap in any order, except at
+power-up. For the core reset, E1 below is the first rising ``clk`` edge at
+which ``rst_n`` is sampled high. Ring edges are counted from the rise of
+``rst_ring_n``.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +335,8 @@ is sampled high.
      - During reset
      - First access after
    * - ``rst_n``
-     - 4 ``clk`` cycles, with ``clk`` running
+     - 4 ``clk`` cycles, with ``clk`` running. At power-up, also until the
+       third rising ``clk_ring`` edge after ``rst_ring_n`` falls
      - ``rd_ready``, ``rd_credit_valid`` and ``wr_valid`` are low from the
        moment ``rst_n`` falls, so no transfer completes and no credit is
        returned. A ring update is not captured
@@ -346,15 +348,28 @@ is sampled high.
      - the register takes the default word at the second edge after the
        first one that samples ``rst_ring_n`` low. The host must not shift
        or update while ``rst_ring_n`` is low
-     - shifts and updates at E1 and E2 of ``clk_ring`` are ignored. The
-       first shift or update acts at E3
+     - if ``rst_ring_n`` rises in step with ``clk_ring``, the first shift or
+       update is taken at the third rising edge after the rise. If it rises
+       asynchronously, the synchronizer may take one more edge, so the host
+       must allow four edges and shift or update no earlier than the
+       fourth
 
 After a core reset the engine holds no record, no job is running or armed,
 and the active run mask is zero. The read DMA and write DMA channels of the
 engine share ``rst_n``, so the read DMA again holds 5 credits for each run.
 The output of an interrupted job is incomplete, and the job must be run
-again. The ring register keeps its contents. A word shifted in but not yet
-updated can still be updated after the reset.
+again. The ring register keeps its contents, so a word shifted in with the
+load bit set and not yet updated is captured by an update after the reset.
+An update clears the load bit at the update edge, so when a core reset has
+lost a capture, or refused an update, the host must shift the whole word in
+again with load set before the next update.
+
+The power-up rule for ``rst_n`` is there because the ring's update request
+flop has no defined value until the ring reset acts. In silicon the flop
+clears at the first ring edge and the core ignores a request that is high
+when it leaves reset, so the rule only removes an unknown from four-state
+simulation and costs nothing at power-up. A later core reset on its own
+needs only its 4 ``clk`` cycles.
 
 A ring reset changes only the ring register and the update request. It
 does not arm a job or change the pending or active copy, so a running
@@ -409,11 +424,12 @@ Where requests meet
    * - an update during a core reset, or one whose request is still high
        when the core leaves reset
      - it is not captured. The status shows core in reset and armed
-       clear. The update cleared the load bit, so the host shifts the word
-       in again with load set and updates after the reset
+       clear. The update cleared the load bit, so after the reset the host
+       shifts the whole word in again with load set, then updates
    * - a core reset during the ring-to-core transfer
-     - the capture is lost or dropped, because armed clears. The host loads
-       and updates again after the reset
+     - the capture is lost or dropped, because armed clears. The update
+       cleared the load bit, so after the reset the host shifts the whole
+       word in again with load set, then updates
    * - a ring reset during the ring-to-core transfer
      - the core either captures the complete word or captures nothing,
        never a mixture. The host reads the status to find out which

@@ -2,19 +2,21 @@
 RONDAVEL-MRG specification
 ==========================
 
-RONDAVEL-MRG merges up to sixteen sorted runs of key-value records into one
+RONDAVEL-MRG merges up to twelve sorted runs of key-value records into one
 sorted stream and drops the versions that no reader can see. Records arrive
 from the read DMA as 512-bit beats, one record a beat, each tagged with its
 run number. They leave towards the write DMA in key order, with only the
 versions that the current snapshots and the compaction level still need.
 The block is one of four such engines on the compaction offload chip. It is
-built flat in ASAP7 with a 1,176 ps core clock (850 MHz), twelve SRAM macros
+built flat in ASAP7 with a 1,176 ps core clock (850 MHz), nine SRAM macros
 and staggered-clock scan.
 
 The top module is ``rondavel_mrg`` with the parameter ``RUNS`` (12 to 16).
-We build it with ``RUNS = 16``, and the figures below are for that size
-unless they say otherwise. Ports, transfer rules and the control ring word
-are listed in the RONDAVEL-MRG interface document. What the chip must
+We build it with ``RUNS = 12``, which was chosen after the first synthesis
+(section Size), and the figures below are for that size unless they say
+otherwise. The bench case files are generated for 12 runs. Ports, transfer
+rules and the control ring word are listed in the RONDAVEL-MRG interface
+document. What the chip must
 provide around the block is in RONDAVEL-MRG integration notes.
 
 
@@ -43,12 +45,12 @@ A record goes through these units in order.
      - full-key compare of two heads whose prefixes are equal
    * - Key store
      - ``mrg_key_store``
-     - eight ``fakeram7_64x256`` banks, read arbitration for each row of
-       banks, a one-entry write buffer for each bank
+     - ``RUNS / 2`` banks of ``fakeram7_64x256`` (six), read arbitration
+       for each row of banks, a one-entry write buffer for each bank
    * - Value store
      - ``mrg_value_store``
-     - four ``fakeram7_128x64`` banks, a two-entry write buffer for each
-       bank
+     - ``RUNS / 4`` banks of ``fakeram7_128x64``, rounded up (three), a
+       two-entry write buffer for each bank
    * - Fetch
      - ``mrg_fetch``
      - reads the key and value reference of each winner in merge order and
@@ -209,7 +211,7 @@ Merge array
 Order matrix and ties
 ---------------------
 
-The array keeps a full matrix ``B[i][j]`` for ``i != j``, 240 bits at 16 runs.
+The array keeps a full matrix ``B[i][j]`` for ``i != j``, 132 bits at 12 runs.
 ``B[i][j] = 1`` means head0 of run i comes before head0 of run j. A pair with
 ``B[i][j] = B[j][i] = 0`` is tied and waits for the tie resolver. The two
 bits are not both set. The matrix has no reset, because a bit is read only
@@ -241,7 +243,7 @@ one record can leave each cycle.
 
 This loop (winner, head select, compare, matrix update, next winner) is the
 critical path of the block and must close in one cycle. The head select is a
-flat one-hot AND-OR over the 32 sources (head0 and head1 of each run) with
+flat one-hot AND-OR over the 24 sources (head0 and head1 of each run) with
 registered, replicated selects. Tag, length code and sequence are compared
 in parallel.
 
@@ -298,7 +300,7 @@ is flagged as uncompared, and both matrix bits are zero.
      - the first winner that uses the new bits leaves
 
 A row of key banks serves one read a cycle, so when both runs sit in one row
-(runs 0 to 7, or runs 8 to 15) the second read is granted a cycle later and
+(runs 0 to 5, or runs 6 to 11) the second read is granted a cycle later and
 the pair is settled in cycle 6. Without contention a tie therefore costs 5
 or 6 cycles, within the six cycles that the block allows. A fetch read on a
 row waits in any cycle in which a tie read is granted there.
@@ -322,15 +324,15 @@ Key store and value store
      - Mapping
    * - Keys
      - ``fakeram7_64x256``, 33.25 x 46.8 um
-     - 8
+     - 6
      - bank = run / 2, address = {run bit 0, slot}
    * - Value references
      - ``fakeram7_128x64``, 16.72 x 21.6 um
-     - 4
+     - 3
      - bank = run / 4, address = {run bits 1:0, slot}
 
-A record holds 390 bits, and the twelve macros give 320 bits for each of the
-512 slots, so sequence, type, length and tag stay in the run queue and only
+A record holds 390 bits, and the nine macros give 320 bits for each of the
+384 slots, so sequence, type, length and tag stay in the run queue and only
 key and value reference go to SRAM. The macros are single-port. Each macro
 sits behind a wrapper that forces its chip enable off in test mode, and its
 inputs come straight from flops beside it. The platform ships empty models
@@ -338,13 +340,14 @@ of both macros, so the testbench uses behavioural models written here. At a
 rising edge with chip enable high, a macro writes when write enable is high
 and reads otherwise. Its read output holds between reads.
 
-Key banks 0 to 3 form the north row (runs 0 to 7) and banks 4 to 7 the south
-row (runs 8 to 15). Each row has one read bus, an AND-OR chain past its
-banks, ending in a row register. Reads are arbitrated for each row, one a
-cycle, with tie port A first, then tie port B, then fetch. A read granted in
-cycle t loads the bank's address flops at the end of t. The SRAM is read at
-the end of t+1, the row register loads at the end of t+2, and the key is
-valid in cycle t+3.
+Key banks 0 to 2 form the north row (runs 0 to 5) and banks 3 to 5 the south
+row (runs 6 to 11). A value bank serves four runs, so value bank 1 (runs 4
+to 7) takes records from both rows. Each row has one read bus, an AND-OR
+chain past its banks, ending in a row register. Reads are arbitrated for
+each row, one a cycle, with tie port A first, then tie port B, then fetch. A
+read granted in cycle t loads the bank's address flops at the end of t. The
+SRAM is read at the end of t+1, the row register loads at the end of t+2,
+and the key is valid in cycle t+3.
 
 Each key bank has a one-entry write buffer, which is the bank's input
 flops. A bank that is not read in a cycle performs its pending write. A
@@ -508,8 +511,8 @@ read DMA breaks one.
   are zeroed (section Record layout). This is normal cleaning, not an error.
 * Bits 263:262 and 511:392 of an input record, and all of ``rd_data`` on an
   end-of-run beat, are ignored.
-* With ``RUNS`` below 16, run numbers and run mask bits of ``RUNS`` and
-  above must not be used.
+* Run numbers and run mask bits of ``RUNS`` and above (12 to 15 in our
+  build) must not be used.
 * Two records with equal key, length and seq are ordered by run, or by
   arrival within one run. The filter sees the second with the same mask and
   drops it.
@@ -537,9 +540,12 @@ A core reset empties the engine. Queues, pointers, write buffers, fetch,
 filter and egress are cleared, armed and running clear, and the active run
 mask goes to zero. The read and write DMA channels of this engine take the
 same reset, so the read DMA starts again with 5 credits for each run. The
-ring register is not touched, and a word already shifted in can still be
-updated. A configuration that had been captured is dropped because armed is
-clear.
+ring register is not touched, so a word shifted in with the load bit set
+and not yet updated is still captured by an update after the reset. A
+configuration that had been captured is dropped because armed is clear.
+Its update has already cleared the load bit in the ring register, so the
+host must shift the whole word in again with load set before the next
+update.
 
 We ask for four ``clk`` cycles of ``rst_n`` low. The first edge after the
 asynchronous assertion may fall too close to it to count, and a gated flop
@@ -554,16 +560,26 @@ loads the default word (all zero) and clears the request. It does not arm a
 job or change the pending or active copy, so a running job is not
 disturbed. Because the reset acts two ring edges after it is sampled, and is
 released two ring edges after ``rst_ring_n`` rises, the minimum length and
-the first shift count those extra edges.
+the first shift count those extra edges. When ``rst_ring_n`` rises in step
+with ``clk_ring``, the first shift or update is taken at the third rising
+edge after the rise. If it rises asynchronously near an edge, the first
+synchronizer flop may miss that edge, which costs one more edge.
 
-The two resets are independent and may overlap in any order.
+The two resets are independent and may overlap in any order, with one
+exception at power-up. Until the ring reset has acted, at the third rising
+``clk_ring`` edge after ``rst_ring_n`` falls, the update request flop of the
+ring has no defined value, so ``rst_n`` must stay low until then. In silicon
+that flop clears at the first ring edge, and the history flop ignores a
+request that is high at release, so the rule only removes an unknown from
+the four-state simulation and costs nothing at power-up. A later core reset
+on its own needs only its minimum of four ``clk`` cycles.
 
 The update request synchronizer in the core runs through a core reset. The
 history flop of its edge detector is set by the reset, so a request that is
 still high when the core leaves reset is not taken, and an update during
 a core reset is refused. The status field shows core-in-reset and armed
 clear. The update has cleared the load bit, so after the reset the host
-shifts the word in again and updates.
+must shift the whole word in again with load set before it updates.
 
 
 Clocks and modes
@@ -696,9 +712,10 @@ and 3 east-north. Each group is clocked by one shift pin, and the pins
 are staggered 1 ns apart to spread the shift current.
 
 There are 32 chains, eight in each group, with lengths within 5% of each
-other. At about 23,400 flops that is about 730 flops a chain. No chain leaves
-its group, and no chain ends on the first stage of a synchronizer. The reset
-synchronizer flops have an asynchronous clear and are not scanned.
+other. With about 20,100 scan flops that is about 630 flops a chain. No
+chain leaves its group, and no chain ends on the first stage of a
+synchronizer. The reset synchronizer flops have an asynchronous clear and
+are not scanned.
 
 Any shift path between two groups would be a hold check against the 1 ns
 stagger, so no such path may exist. The chains keep to their groups. Each
@@ -740,41 +757,50 @@ area and A_macros the macro area,
 
    * - Item
      - Area
-   * - key banks, 8 x 33.25 x 46.8 um
-     - 8 x 1,556.1 = 12,448.8 um2
-   * - value banks, 4 x 16.72 x 21.6 um
-     - 4 x 361.15 = 1,444.6 um2
+   * - key banks, 6 x 33.25 x 46.8 um
+     - 6 x 1,556.1 = 9,336.6 um2
+   * - value banks, 3 x 16.72 x 21.6 um
+     - 3 x 361.2 = 1,083.5 um2
    * - macros
-     - 13,893 um2
+     - 10,420 um2
    * - standard cells after scan (estimate)
-     - about 12,000 um2
+     - 10,982 + 20,122 x 0.0729 = 12,449 um2
    * - core at 53%
-     - 25,893 / 0.53 = 48,855 um2
+     - 22,869 / 0.53 = 43,149 um2
    * - outline, 3:2
-     - 270.7 x 180.5 um, taken as 271 x 180 um
+     - 254.4 x 169.6 um
 
-The standard cell figure is an estimate. It is replaced by the area of the
-scan-inserted netlist from the first synthesis, and the outline is then
-fixed at RTL freeze.
+The flow makes this sum itself from the scan-inserted netlist at 53%, and
+rounds the core to whole rows and sites. We worked the figures above from
+the 12-run synthesis netlist. Its standard cells cover 10,982 um2 (the
+21,119 um2 that Yosys reports includes the macros), and each of its 20,122
+flops that become scan flops grows from ``DFFHQNx1`` to the 0.0729 um2
+larger ``SDFHx1``. The outline is fixed at RTL freeze.
 
 Placement
 ---------
 
 The key banks stand in two rows along the north and south edges, banks 0 to
-3 in the north row and 4 to 7 in the south row. A bank has all its pins on
-its west edge on M4, with the read data at the bottom. North banks are
-placed R0 or MY, and south banks MX or R180, so that the read pins always
-face the band between the rows. The banks stand in pairs whose pin edges
-face a shared channel of 18 to 20 um. The channel holds both banks' input
-flops (the write buffers) and the hold buffers that the macros' 50 ps hold
-time needs, about one delay cell on each input. A pair is then 2 x 33.25 +
-19 = 85.5 um wide, and with the spacing between pairs and the value banks a
-row is about 200 um long. The value banks stand two high (43.2 um) at the
-east end of each row, pins facing east, next to fetch.
+2 (runs 0 to 5) in the north row and banks 3 to 5 (runs 6 to 11) in the
+south row. A bank has all its pins on its west edge on M4, with the read
+data at the bottom. North banks are placed R0 or MY, and south banks MX or
+R180, so that the read pins always face the band between the rows. Banks 0
+and 1, and banks 3 and 4, stand as pairs whose pin edges face a shared
+channel of 18 to 20 um. The channel holds both banks' input flops (the write
+buffers) and the hold buffers that the macros' 50 ps hold time needs, about
+one delay cell on each input. A pair is then 2 x 33.25 + 19 = 85.5 um wide.
+The third bank of each row stands east of the gap for the south pins,
+oriented like the west bank of a pair, so its pins face east. With the
+24 um gap and the value banks a row is about 160 um long.
 
-The band between the rows is 180 - 2 x 46.8 = 86.4 um high before halos.
+The value banks stand at the east end of the rows, pins facing east, next to
+fetch. Banks 0 and 1 stand two high (43.2 um) at the end of the north row and
+bank 2 at the end of the south row. Value bank 1 serves runs 4 to 7, so its
+writes come from both halves of ingest.
+
+The band between the rows is 169.6 - 2 x 46.8 = 76.0 um high before halos.
 From west to east it holds ingest, the run queues and merge array (runs 0 to
-7 against the north row, 8 to 15 against the south row), the tie resolver,
+5 against the north row, 6 to 11 against the south row), the tie resolver,
 and then fetch, filter and egress. Each row has one 256-bit write bus from
 ingest and one 256-bit read bus towards fetch. The read bus runs along the
 band's edge on M4 and M6. Over the macros, which block M1 to M4, the only
@@ -805,8 +831,7 @@ Budgets
 Size
 ----
 
-We count the flops from the unit structure as below. The first synthesis
-replaces these figures.
+We count the flops from the unit structure as below, at 12 runs.
 
 .. list-table::
    :header-rows: 1
@@ -816,14 +841,14 @@ replaces these figures.
      - Count
      - Flops
    * - run queues
-     - 16 x 5 x 139
-     - 11,120
+     - 12 x 5 x 139
+     - 8,340
    * - key write buffers
-     - 8 x 264 (data, address, enables)
-     - 2,112
+     - 6 x 264 (data, address, enables)
+     - 1,584
    * - value write buffers
-     - 4 x (2 x 71 + 2)
-     - 576
+     - 3 x (2 x 71 + 2)
+     - 432
    * - ring register, pending and active copies
      - 478 + 473 + 473
      - 1,424
@@ -844,17 +869,49 @@ replaces these figures.
      - 1,100
    * - merge control and tie resolver
      - matrix, winner, pointers, counts, flags
-     - 700
+     - 600
    * - total
      -
-     - about 23,400
+     - about 19,800
 
-With the comparators, muxes, macro hold cells, shift hold buffers and the
-clock tree we expect about 75,000 placed instances at 16 runs, against the
-50,000 of the first estimate. The cell ceiling is set at twice that estimate
-because synthesis settings alone move the count by half. The run count is
-set after the first synthesis, in the range 12 to 16, to come nearest the
-estimate. The throughput does not change with it.
+The first synthesis (Yosys, flat, ASAP7 LVT at SS, ``flow/synth.tcl``) gave
+these counts. The area is the Liberty area of the cells and includes the
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - ``RUNS``
+     - Cells
+     - Cells without buffers
+     - Area (um2)
+   * - 16
+     - 89,062
+     - 81,809
+     - 26,677
+   * - 12
+     - 74,036
+     - 67,629
+     - 21,119
+
+The 12-run netlist holds 20,134 flops, close to the tally.
+
+The requirements estimate about 50,000 instances and accept 12 to 16 runs
+after trial synthesis, so we build with ``RUNS = 12``, which comes nearest.
+Even then the count stays well above 50,000, for these reasons:
+
+* Every ASAP7 flop has only an inverted output (``DFFHQN``, and the scan
+  flop ``SDFH`` likewise), which adds an inverter wherever a flop feeds
+  another directly.
+* The run queues are shift registers with a mux on every bit.
+* The eight-entry output queue alone holds about 3,100 flops.
+* The tally behind the first estimate left out the read registers and the
+  egress queue.
+
+We never pad or cut function to move the count. ``RUNS`` stays a parameter
+from 12 to 16. The cell ceiling in the sign-off limits is 100,000, twice the
+estimate, because synthesis settings alone move the count by half.
 
 Merge loop timing
 -----------------
@@ -864,42 +921,77 @@ uncertainty, about 30 ps of derate on the unshared clock branches and 80 to
 100 ps of flop overhead (clock to Q and setup), and divide by 1.05 for the
 5% data derate. That leaves (1,176 - 35 - 30 - 100) / 1.05 = 963 ps, or
 about 960 ps, for logic and wire. The loop needs about 20 levels (select
-buffering, a 32-way AND-OR, a 64-bit compare, the matrix update and the
-15-input winner AND). LVT gates take 42 to 44 ps at SS, so 20 LVT levels and
-their wire do not fit. The loop uses SLVT, about 14,000 instances, which
-keeps the SLVT share well under the 32% limit (24,000 of 75,000 instances).
-SRAM views are typical only and carry a 10% derate, so a read takes about
-240 ps before its routing, and the key read path is split over two cycles
-(SRAM access, then the row read bus).
+buffering, a 24-way AND-OR, a 64-bit compare, the matrix update and the
+11-input winner AND). LVT gates take 42 to 44 ps at SS, so 20 LVT levels and
+their wire do not fit, and the loop uses SLVT. We estimated about 14,000
+SLVT instances at 16 runs, fewer at 12, against the 32% limit, which is
+about 23,700 of the 74,036 cells of the 12-run synthesis. SRAM views are
+typical only and carry a 10% derate, so a read takes about 240 ps before its
+routing, and the key read path is split over two cycles (SRAM access, then
+the row read bus).
 
 Throughput
 ----------
 
 Peak rate is one record a cycle. The sustained random-key workload must
-reach 0.85 records per cycle. The workload uses all 16 runs, key lengths
+reach 0.85 records per cycle. The workload uses all 12 runs, key lengths
 uniform from 1 to 32 bytes of random bytes, one record in 64 a second version
 of a key in another run, eight snapshots, the level flag clear, the write
 DMA always ready, and credits answered 2 to 12 cycles after they are
 returned. The testbench counts records merged per 1,000 cycles from the first
 accepted beat to the end-of-merge beat, prints it as
 ``FIGURE records_per_kcycle N`` and also prints the cycles lost to each stall
-cause.
+cause. The workload runs fail below 850.
 
-We expect these losses per record:
+These figures come from the bench on the RTL, run under ``signoff run
+--only lock,design,bench,coverage,mutants`` at ``RUNS = 12``.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Records
+     - Cycles
+     - Records per 1,000 cycles
+   * - ``workload``
+     - 2,400
+     - 2,763
+     - 868
+   * - ``workload_slow_credits`` (every credit answered after 12 cycles)
+     - 2,400
+     - 2,772
+     - 865
+   * - ``ties``
+     - 336
+     - 10,177
+     - 33
+
+At 16 runs the same bench gave 917 and 921 for the two workload runs. The
+margin over 850 is small at 12 runs. In the ``workload`` run the bench
+counts 163 cycles with ``rd_valid`` high and ``rd_ready`` low, 123 cycles
+with a run of the mask starved and 290 cycles without output and without a
+cause at the ports (ties, fetch). The causes overlap, and the losses come
+from:
+
+* Value banks. Each of the three value banks takes a write and a read for
+  every record of its four runs, so it is busy 2 x 0.87 / 3 = 0.58 of the
+  cycles on average, and a burst of winners from one bank meets its
+  writes. Winners that all come from one key bank (two runs) or one value
+  bank (four runs) are limited to 0.5 records per cycle (section Key store
+  and value store).
+* Key-bank conflicts between ingest writes, fetch reads and tie reads.
+* Starvation, while credits are answered after 2 to 12 cycles and a run
+  has only five queued records.
 * Ties. A second version of a key of nine bytes or more makes a tie, so
-  1/64 x 24/32 = 0.0117 ties per record. A tie costs 5 cycles, or 6 when
-  both runs are in one row (7 in 15 random pairs), about 5.5 cycles on
-  average, so at most 0.064 cycles per record. It costs less when another
-  head wins meanwhile.
-* Starvation and write buffers, 0.01 to 0.02 cycles per record.
+  there are 1/64 x 24/32 = 0.0117 ties per record. A tie costs 5 cycles,
+  or 6 when both runs are in one row (5 in 11 random pairs), so at most
+  about 0.064 cycles per record, and less when another head wins meanwhile.
 
-That gives about 1 / 1.08 = 0.92 records per cycle, or about 920 per 1,000
-cycles against the bar of 850. The rate holds while the read DMA answers a
-credit within 12 cycles. Slower answers, skewed runs or a workload rich in
-long duplicate keys lower it. Winners that all come from one key bank, or
-from one value bank, are limited to 0.5 records per cycle (section Key store
-and value store).
+The ``ties`` case holds long keys on common 8-byte prefixes. Each long key
+shared across runs costs one resolver pass for each tied pair, 5 or 6
+cycles, and pairs are settled one at a time, so the rate falls to 33.
+Slower credit answers or skewed runs also lower the rate.
 
 Power and IR
 ------------
@@ -912,10 +1004,44 @@ cover that case, so the project checks it with a script.
 
 SRAM power is the figure given in the requirements for one access a cycle
 (2.5 mW for each 64x256 macro, 1.5 mW for each 128x64 macro), scaled by each
-macro's access rate in the workload. At 0.92 records per cycle each record
-costs its banks a write and a read, so a key bank sees 2 x 0.92 / 8 = 0.23
-accesses a cycle and a value bank 2 x 0.92 / 4 = 0.46. The macros then draw
-8 x 2.5 x 0.23 + 4 x 1.5 x 0.46 = 7.4 mW, an estimate since it rests on
-these figures. The platform's macro Liberty already charges 1.345 pJ on
-every clock edge (2.3 mW at 850 MHz), so the IR run uses a copy of that view
-with this power removed, to avoid counting it twice.
+macro's access rate in the workload. At the measured 0.868 records per
+cycle each record costs its banks a write and a read, so a key bank sees
+2 x 0.868 / 6 = 0.29 accesses a cycle (tie reads aside) and a value bank
+2 x 0.868 / 3 = 0.58. The macros then draw 6 x 2.5 x 0.29 + 3 x 1.5 x 0.58
+= 7.0 mW, an estimate since it rests on these figures. The platform's macro
+Liberty already charges 1.345 pJ on every clock edge (2.3 mW at 850 MHz), so
+the IR run uses a copy of that view with this power removed, to avoid
+counting it twice.
+
+
+Verification status
+===================
+
+The self-checking bench has ten runs (``workload``, ``workload_slow_credits``,
+``ties``, ``versions``, ``backpressure``, ``empty_runs``, ``jobs``,
+``core_reset``, ``ring_reset`` and ``both_resets``). All of them pass on the
+RTL at ``RUNS = 12`` under ``signoff run --only
+lock,design,bench,coverage,mutants``. The same run gives these figures.
+
+=================================  ==============================
+Measure                            Result
+=================================  ==============================
+line coverage                      100% (529 of 529)
+branch coverage                    98% (150 of 153)
+mutants caught, all                29 of 30
+mutants caught, control            19 of 20
+=================================  ==============================
+
+The four-state script (``scripts/four_state_sim.py``) passes under the
+power-up rule. With the ring reset at its minimum, a core release at 29.4 ns
+passes, and a release at 4.7 ns, before the ring reset has acted, shows five
+unknown outputs. All of these are RTL results.
+
+Two mutants survive, and we keep them as known weaknesses:
+
+* The merge array's term that writes a tie result with the runs mirrored
+  (``tie_a`` above ``tie_b``) can be stuck at zero unseen, because the
+  resolver always sends the lower run as ``tie_a``.
+* The first flop of the core-in-reset synchronizer in the ring can be
+  clocked on the falling ring edge unseen, because that only moves the
+  status bit by half a ring cycle.

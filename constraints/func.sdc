@@ -1,0 +1,76 @@
+# RONDAVEL-MRG functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Ring clock
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 35 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# Test controls
+# test_mode is tied low by the chip outside test, which also points every clock mux at clk or clk_ring.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low whenever test_mode is low, so the scan muxes and clock gate test pins stay functional.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their arcs carry twice the variation.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
+
+# Input stream from the read DMA
+set outside [at_mean_arrival clk]
+set read_inputs [get_ports {rd_valid rd_run[*] rd_eor rd_data[*]}]
+set read_outputs [get_ports {rd_ready rd_credit_valid rd_credit_run[*]}]
+set_input_delay {*}$outside -max 530 $read_inputs
+set_input_delay {*}$outside -min 0 $read_inputs
+set_output_delay {*}$outside -max 530 $read_outputs
+set_output_delay {*}$outside -min 0 $read_outputs
+
+# Output stream to the write DMA
+set write_inputs [get_ports wr_ready]
+set write_outputs [get_ports {wr_valid wr_eom wr_data[*]}]
+set_input_delay {*}$outside -max 590 $write_inputs
+set_input_delay {*}$outside -min 0 $write_inputs
+set_output_delay {*}$outside -max 590 $write_outputs
+set_output_delay {*}$outside -min 0 $write_outputs
+
+# Control ring
+set ring_outside [at_mean_arrival clk_ring]
+set ring_inputs [get_ports {ring_si ring_shift ring_update}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 [get_ports ring_so]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_so]
+
+# Scan outputs
+# The last flop of each chain drives scan_out with functional data here, and only the test controller reads the pin, in shift mode.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Resets
+# rst_n is asynchronous and reaches only the set and clear pins of the core reset synchronizer, so it is bounded, not clocked.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# rst_ring_n is asynchronous and enters the ring reset synchronizer as data, so it is bounded, not clocked.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports rst_ring_n]
+
+# Crossings between clk and clk_ring
+# The update request and status cross through two-flop synchronizers and the configuration word is held while they settle.
+# One core period bounds the skew between bits of a word, and hold is meaningless between asynchronous clocks.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
+# Status bits go the other way through two-flop synchronizers on clk_ring, under the same bound.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
