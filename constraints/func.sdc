@@ -63,6 +63,8 @@ set_false_path -to [get_ports {scan_out[*]}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # rst_ring_n is asynchronous and enters the ring reset synchronizer as data, so it is bounded, not clocked.
+# The bound needs an arrival to start from, and zero against clk_ring gives one without claiming a budget.
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 

@@ -1,0 +1,32 @@
+# Electrical repair, setup repair at the slow corner and detailed placement
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(BUILD_DIR)/4_gpl.odb
+source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/design_setup.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# ports and electrical limits
+unset_dont_touch [get_nets scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+repair_design
+repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+estimate_parasitics -placement
+
+# Setup is repaired at the slow corner only. Hold waits for the clock tree,
+# since ideal clocks at the fast corner would ask for buffers the tree
+# removes again.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization 70
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(BUILD_DIR)/5_place.odb
+write_def $::env(BUILD_DIR)/5_place.def
+write_verilog $::env(BUILD_DIR)/5_place.v
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/reports.tcl

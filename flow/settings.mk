@@ -1,0 +1,73 @@
+# Flow settings for rondavel_mrg, grouped by stage
+
+export DESIGN := rondavel_mrg
+export RUNS ?= 12
+export BUILD_DIR := $(CURDIR)/build/$(DESIGN)
+export REPORTS_DIR := $(BUILD_DIR)/reports
+export LOGS_DIR := $(BUILD_DIR)/logs
+export FLOW_DIR := $(CURDIR)/flow
+export THREADS ?= 8
+
+# platform
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_NAMES := fakeram7_64x256 fakeram7_128x64
+export MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export SETRC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+stdcell_libs = $(foreach vt,$(2), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# All three Vt flavours at SS (setup) and FF (hold). The macros have one
+# typical view, which serves both corners under a 10% derate.
+export SLOW_LIBS := $(call stdcell_libs,SS,LVT RVT SLVT) $(MACRO_LIBS)
+export FAST_LIBS := $(call stdcell_libs,FF,LVT RVT SLVT) $(MACRO_LIBS)
+
+# Cells kept out of every stage. The x1p and xp drives are weak and crowd
+# the pins; DFFHQx4 has no scan twin.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
+
+# synthesis
+export RTL_FILES ?= rtl/mrg_pkg.sv $(filter-out rtl/mrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SYNTH_VT := LVT
+export SYNTH_LIBS := $(call stdcell_libs,SS,$(SYNTH_VT))
+export SYNTH_DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(SYNTH_VT)_SS_nldm_220123.lib
+export SYNTH_KIT_LIBS := $(call stdcell_libs,SS,LVT RVT SLVT)
+export SYNTH_CLOCK_PS := 1176
+export TIE_HI := TIEHIx1_ASAP7_75t_L H
+export TIE_LO := TIELOx1_ASAP7_75t_L L
+export ABC_DRIVER := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF := 3.9
+export LCU_MAP := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# constraints
+export FLOW_SDC ?= $(if $(wildcard constraints/func.sdc),$(CURDIR)/constraints/func.sdc,$(BUILD_DIR)/standin/func.sdc)
+
+# floorplan
+export SITE := asap7sc7p5t
+export CORE_UTILIZATION := 0.53
+export CORE_ASPECT := 1.5
+export CORE_MARGIN := 4.32
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE := 20
+export MACRO_ROW_HALO := 1.0
+
+# placement
+export PLACE_DENSITY := 0.62
+# Timing-driven passes rebuffer this share of the nets. The default 10 took
+# over ten minutes a pass at 90,000 cells.
+export TIMING_NETS_PCT := 3
+export SETUP_MARGIN_PS := 0
+
+# routing
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export MIN_CLOCK_ROUTING_LAYER := M4
