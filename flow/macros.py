@@ -1,4 +1,5 @@
 # Key and value banks placed from the data flow
+import math
 import os
 import re
 
@@ -62,7 +63,16 @@ orient = {
     ("north", "west"): "MY", ("north", "east"): "R0",
     ("south", "west"): "R180", ("south", "east"): "MX",
 }
-row_y = {"north": core_y1 - key_height, "south": core_y0}
+# place_macro puts the M4 pins on the 48 nm track grid and rounds up, which can
+# push a macro flush with the core top past it, so we round down first.
+TRACK = 0.048
+
+
+def below_top(y):
+    return math.floor(y / TRACK) * TRACK
+
+
+row_y = {"north": below_top(core_y1 - key_height), "south": core_y0}
 
 
 def place(inst, x, y, orientation):
@@ -87,7 +97,7 @@ for row, members in rows.items():
 north_values = (len(value_banks) + 1) // 2
 for index, inst in enumerate(value_banks):
     if index < north_values:
-        y = core_y1 - (index + 1) * value_height
+        y = below_top(core_y1 - (index + 1) * value_height)
         place(inst, value_x, y, "MY")
     else:
         y = core_y0 + (index - north_values) * value_height

@@ -203,7 +203,7 @@ def check_macros(block, tech, settings, legal):
     east_of = max((inst.getBBox().xMax() for inst in keys), default=0)
     misplaced = [inst.getName() for inst in values if inst.getBBox().xMin() < east_of or pin_side(block, inst) != "east"]
     north_values = sum((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 > centre_y for inst in values)
-    rule("value banks", not misplaced and north_values == len(values) // 2,
+    rule("value banks", not misplaced and north_values == (len(values) + 1) // 2,
          f"{north_values} north and {len(values) - north_values} south, east of the key rows with pins east"
          + (f"; misplaced: {misplaced}" if misplaced else ""))
 
