@@ -24,6 +24,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supplies of the buffers and ties added here
+global_connect
+
 write_db $::env(BUILD_DIR)/5_place.odb
 write_def $::env(BUILD_DIR)/5_place.def
 write_verilog $::env(BUILD_DIR)/5_place.v

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow or of the bench that decided something. Timing is
+at SS for setup and FF for hold, with ideal clocks before the tree. A dash means
+the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First synthesis <01_first_synthesis.rst>`_, 16 runs
+     - 59ad9ba
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,652
+   * - `First synthesis <01_first_synthesis.rst>`_, 12 runs
+     - 59ad9ba
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,056
+   * - `Placement at 16 runs <02_placement_16_runs.rst>`_
+     - 9384f3a
+     - detailed placement
+     - -1.1
+     - -1.1
+     - -14.9
+     - \-
+     - \-
+     - 29,237
+   * - `Placement at 12 runs <03_placement_12_runs.rst>`_
+     - 3e23044
+     - detailed placement
+     - +6.7
+     - 0
+     - -14.9
+     - \-
+     - \-
+     - 23,090
+
+The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
+lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
+records per 1,000 cycles, workload with 12-cycle credits 865, tie-rich case 33.
+``shift_paths_excerpt.txt`` holds the shift-mode timing report.
