@@ -10,7 +10,7 @@ YOSYS := yosys -q
 
 STAGE_COMMON := flow/settings.mk flow/libraries.tcl
 
-.PHONY: synth floorplan pdn gpl place ci-flow clean-flow test model four-state
+.PHONY: synth floorplan pdn gpl place scan scan-sim ci-flow clean-flow test model four-state
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -18,6 +18,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 gpl: $(BUILD_DIR)/4_gpl.odb
 place: $(BUILD_DIR)/5_place.odb
+scan: $(BUILD_DIR)/6_scan.odb
 
 $(BUILD_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
@@ -48,6 +49,15 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_gpl.odb $(FLOW_SDC) $(STAGE_COMMON) flo
     flow/place.tcl flow/reports.tcl flow/image.tcl
 	$(OPENROAD) -log $(LOGS_DIR)/5_place.log flow/place.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS_DIR)/5_image.log flow/image.tcl
+
+# scan groups by quadrant, then chains by location
+$(BUILD_DIR)/6_scan.odb: $(BUILD_DIR)/5_place.odb flow/settings.mk flow/scan_groups.py flow/scan_stitch.py
+	$(OPENROAD_PYTHON) -log $(LOGS_DIR)/6_1_scan_groups.log flow/scan_groups.py
+	$(OPENROAD_PYTHON) -log $(LOGS_DIR)/6_2_scan_stitch.log flow/scan_stitch.py
+
+# shift simulation through every chain
+scan-sim: $(BUILD_DIR)/6_scan.odb
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_scan.v --chains $(BUILD_DIR)/scan_chains.txt --work $(BUILD_DIR)/scan_sim
 
 ci-flow: $(BUILD_DIR)/4_gpl.odb
 

@@ -54,6 +54,16 @@ the stage was not reached.
      - \-
      - 23,090
 
+   * - `Scan groups and chains <04_scan_groups_and_chains.rst>`_
+     - see record
+     - scan stitching
+     - \-
+     - \-
+     - -14.5 (shift, FF)
+     - \-
+     - \-
+     - 23,090
+
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
 records per 1,000 cycles, workload with 12-cycle credits 865, tie-rich case 33.

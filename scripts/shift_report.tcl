@@ -38,12 +38,17 @@ set before [unclocked_registers]
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+# With scan_en at 1 every gate enable is constant 0, so the enable checks that freeing scan_en
+# creates here are not real shift paths. They are left out of this report only.
+set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
 set after [unclocked_registers]
 puts "corner $corner, $database"
 puts "scan flops held in shift: [llength $scan_flops]"
 puts "register clock pins without a clock: $before with scan_en held at the port, $after with SE held at the flops"
 
 # Paths between groups
+# Only register and macro endpoints belong to a group. A functional output port is timed against
+# clk_shift0 by the shift SDC but is not strobed while shifting, so it is counted and not judged.
 set crossing 0
 foreach launch {0 1 2 3} {
     set from [get_clocks clk_shift$launch]
@@ -53,8 +58,15 @@ foreach launch {0 1 2 3} {
         }
         set to [get_clocks clk_shift$capture]
         set paths [find_timing_paths -from $from -to $to -path_delay min_max -group_path_count 100 -endpoint_path_count 1]
-        puts "clk_shift$launch to clk_shift$capture: [llength $paths] paths"
-        incr crossing [llength $paths]
+        set port_ends 0
+        foreach path $paths {
+            if {[get_property [get_property $path endpoint] is_port]} {
+                incr port_ends
+            }
+        }
+        set register_ends [expr {[llength $paths] - $port_ends}]
+        puts "clk_shift$launch to clk_shift$capture: $register_ends to registers or macros, $port_ends to functional ports"
+        incr crossing $register_ends
     }
 }
 

@@ -17,10 +17,10 @@ gap in the south row).
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, constraints and the flow through
-detailed placement are in place. Scan chains, the clock tree, routing, GDS and the
-whole `signoff run` are still to come, so most sign-off checks stand open in
-[signoff/pending](signoff/pending). The RTL is not frozen yet.
+The design is **not signed off**. The RTL, bench, constraints, and the flow through
+detailed placement with scan groups and 32 stitched chains are in place. The clock
+tree, routing, GDS and the whole `signoff run` are still to come, so the checks that
+need them stand open in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -35,8 +35,10 @@ whole `signoff run` are still to come, so most sign-off checks stand open in
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff `--only mutants`, 59ad9ba |
 | Four-state reset | no control output unknown | pass | `make four-state` |
 | Clock insertion and skew | 350 ps, 80 ps | not built yet (open) | |
-| Scan chains | 32, eight a group, within 5% | not stitched yet (open) | |
+| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops, 8 a group, shift simulation passes | [scan groups and chains](runs/04_scan_groups_and_chains.rst) |
+| Shift paths between groups | none | none between registers of two groups at SS and FF | [shift report](runs/shift_paths_excerpt.txt) |
 | Shift and capture hold, IR drop | clean, 3% per rail | not run yet (open) | |
+| Constraints | `signoff run --early` | PARTIAL, all 5 checks pass on `6_scan.odb` | `make test` |
 
 Size is the open point that the run count could not close. The first synthesis
 gave 88,696 cells at 16 runs and 73,624 at 12, so the design is built with 12 runs,
@@ -55,8 +57,9 @@ runs to survive a fresh clone.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks in `.ci/run`: lock, design, bench and mutants by `signoff`, the model's checks, the four-state simulation, the flow through global placement, `signoff run --early` on that database, and the floorplan rules |
-| `make synth floorplan pdn gpl place` | the flow stage by stage, each saving its database in `build/rondavel_mrg/` |
+| `make test` | the landing checks in `.ci/run`: lock, design, bench and mutants by `signoff`, the model's checks, the four-state simulation, the flow through placement and scan stitching with the floorplan and chain rules, the shift simulation, and `signoff run --early` on the stitched database |
+| `make synth floorplan pdn gpl place scan` | the flow stage by stage, each saving its database in `build/rondavel_mrg/` |
+| `make scan-sim` | flushes patterns through all 32 chains of the stitched netlist in Icarus |
 | `make model` | the reference model's checks and a check that the committed bench cases equal a fresh generation |
 | `make four-state` | the four-state reset simulation in Icarus |
 
