@@ -55,7 +55,7 @@ the stage was not reached.
      - 23,090
 
    * - `Scan groups and chains <04_scan_groups_and_chains.rst>`_
-     - see record
+     - 10d327c
      - scan stitching
      - \-
      - \-

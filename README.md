@@ -35,10 +35,10 @@ need them stand open in [signoff/pending](signoff/pending). The RTL is not froze
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff `--only mutants`, 59ad9ba |
 | Four-state reset | no control output unknown | pass | `make four-state` |
 | Clock insertion and skew | 350 ps, 80 ps | not built yet (open) | |
-| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops, 8 a group, shift simulation passes | [scan groups and chains](runs/04_scan_groups_and_chains.rst) |
-| Shift paths between groups | none | none between registers of two groups at SS and FF | [shift report](runs/shift_paths_excerpt.txt) |
+| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops, 8 a group, shift simulation passes | [scan groups and chains](runs/04_scan_groups_and_chains.rst), 10d327c |
+| Shift paths between groups | none | none between registers of two groups at SS and FF | [shift report](runs/shift_paths_excerpt.txt), 10d327c |
 | Shift and capture hold, IR drop | clean, 3% per rail | not run yet (open) | |
-| Constraints | `signoff run --early` | PARTIAL, all 5 checks pass on `6_scan.odb` | `make test` |
+| Constraints | `signoff run --early` | PARTIAL, all 5 checks pass on `6_scan.odb` | `signoff run --early`, 10d327c |
 
 Size is the open point that the run count could not close. The first synthesis
 gave 88,696 cells at 16 runs and 73,624 at 12, so the design is built with 12 runs,
