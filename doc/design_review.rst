@@ -83,10 +83,11 @@ records it once it has.
        groups become 1 ns setup or hold checks under the staggered shift
        clocks
      - serious
-     - the shift SDC holds ``scan_en`` at 1, which disables the scan flops'
-       D-pin checks, and the flow's shift analysis cuts them the same way
-     - shift-mode timing report at SS and FF on the placed database, with
-       no path between two shift clocks (planned)
+     - the shift SDC holds ``scan_en`` at 1 and disables the scan flops'
+       clock-to-D arcs, because the kit's Liberty also has an unconditioned
+       D check, and the flow's shift report reads the same SDC
+     - shift-mode timing report at SS and FF on the stitched database: no
+       path between two groups' registers (passes, runs folder excerpt)
    * - 8
      - OpenSTA passes no clock edge through a gate held open by a constant,
        so the flow would not repair shift hold on most chain links
@@ -94,8 +95,9 @@ records it once it has.
      - gate enable is (enable or core reset) and not ``scan_en`` with SE on
        ``scan_en``, and the flow's shift analysis clocks the gated
        registers in another way while sign-off times them
-     - flow hold report in shift that lists gated registers, and sign-off
-       shift hold at SS and FF (planned)
+     - shift-mode report on the stitched database, with every gated
+       register clocked (passes); shift hold repair and sign-off shift hold
+       at SS and FF (planned)
    * - 9
      - A tie between runs 0 and 2 granted per bank drives both keys onto the
        north row's single read bus at once

@@ -721,9 +721,11 @@ Any shift path between two groups would be a hold check against the 1 ns
 stagger, so no such path may exist. The chains keep to their groups. Each
 SRAM input is driven by a flop of the SRAM's group, and SRAM chip
 enables are forced off in test mode. In shift ``scan_en`` is held at 1,
-which disables the D-pin checks of the scan flops, since the kit's Liberty
-conditions them on SE low. Functional paths between groups are therefore
-not timed in shift.
+so every scan flop loads its scan input. The kit's SDFH Liberty carries an
+unconditioned D-pin check beside the ones conditioned on SE low, so holding
+``scan_en`` alone does not remove the D checks. The shift constraints
+therefore also disable the clock-to-D arcs of the scan flops, and functional
+paths between groups are not timed in shift.
 
 Clock gates are held open by a constant in shift. OpenSTA passes no clock
 edge through such a gate, so the shift analysis in the flow must clock the

@@ -25,7 +25,7 @@ need them stand open in [signoff/pending](signoff/pending). The RTL is not froze
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits) | bench `workload`, signoff `--only bench`, 59ad9ba |
-| Core clock at SS, placed, ideal clocks | WNS no worse than -59 ps (issue bar) | +6.7 ps, TNS 0 | [placement at 12 runs](runs/03_placement_12_runs.rst), 3e23044 |
+| Core clock at SS, placed, ideal clocks | WNS no worse than -59 ps (5% of the period) at placement | +6.7 ps, TNS 0 | [placement at 12 runs](runs/03_placement_12_runs.rst), 3e23044 |
 | Hold at FF | clean in every mode | -14.9 ps before hold repair (open) | same |
 | Size | about 50,000 instances planned | 73,624 synthesized, 73,436 placed without taps (open, see below) | [first synthesis](runs/01_first_synthesis.rst), 59ad9ba |
 | SLVT share | at most 32% of instances | 0.1% placed | placement at 12 runs, 3e23044 |
@@ -63,7 +63,7 @@ runs to survive a fresh clone.
 | `make model` | the reference model's checks and a check that the committed bench cases equal a fresh generation |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-`make test` takes about 25 minutes on 15 cores.
+`make test` took about 20 minutes on 15 cores from a clean clone.
 
 ## Layout of the repository
 
