@@ -10,7 +10,7 @@ YOSYS := yosys -q
 
 STAGE_COMMON := flow/settings.mk flow/libraries.tcl
 
-.PHONY: synth floorplan pdn gpl place scan scan-sim ci-flow clean-flow test model four-state
+.PHONY: synth floorplan pdn gpl place scan cts scan-sim ci-flow clean-flow test model four-state
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -19,6 +19,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 gpl: $(BUILD_DIR)/4_gpl.odb
 place: $(BUILD_DIR)/5_place.odb
 scan: $(BUILD_DIR)/6_scan.odb
+cts: $(BUILD_DIR)/7_cts.odb
 
 $(BUILD_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
@@ -54,6 +55,10 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_gpl.odb $(FLOW_SDC) $(STAGE_COMMON) flo
 $(BUILD_DIR)/6_scan.odb: $(BUILD_DIR)/5_place.odb flow/settings.mk flow/scan_groups.py flow/scan_stitch.py
 	$(OPENROAD_PYTHON) -log $(LOGS_DIR)/6_1_scan_groups.log flow/scan_groups.py
 	$(OPENROAD_PYTHON) -log $(LOGS_DIR)/6_2_scan_stitch.log flow/scan_stitch.py
+
+# clock tree, then setup and hold repair at both corners
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/6_scan.odb $(FLOW_SDC) $(STAGE_COMMON) flow/constraints.tcl flow/design_setup.tcl flow/cts.tcl
+	$(OPENROAD) -log $(LOGS_DIR)/7_cts.log flow/cts.tcl
 
 # shift simulation through every chain
 scan-sim: $(BUILD_DIR)/6_scan.odb

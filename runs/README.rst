@@ -64,6 +64,16 @@ the stage was not reached.
      - \-
      - 23,090
 
+   * - `First clock tree trial <05_first_clock_tree_trial.rst>`_
+     - see record
+     - clock tree, stopped in repair
+     - -104.5
+     - not read
+     - -292.5
+     - \-
+     - \-
+     - \-
+
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
 records per 1,000 cycles, workload with 12-cycle credits 865, tie-rich case 33.
