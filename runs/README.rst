@@ -65,7 +65,7 @@ the stage was not reached.
      - 23,090
 
    * - `First clock tree trial <05_first_clock_tree_trial.rst>`_
-     - see record
+     - 13f8148
      - clock tree, stopped in repair
      - -104.5
      - not read
