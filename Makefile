@@ -30,7 +30,7 @@ tree: $(BUILD_DIR)/7_1_tree.odb
 cts: $(BUILD_DIR)/7_cts.odb
 grt: $(BUILD_DIR)/8_1_grt.odb
 route: $(BUILD_DIR)/8_route.odb
-eco: $(BUILD_DIR)/8_3_eco.odb
+eco: $(BUILD_DIR)/8_2_eco.odb
 final: $(BUILD_DIR)/9_final.odb
 gds: $(BUILD_DIR)/9_final.gds
 views: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib)) \
@@ -96,15 +96,20 @@ $(BUILD_DIR)/8_1_grt.odb: $(BUILD_DIR)/7_cts.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPT
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_1_grt.odb $(STAGE_COMMON) flow/detail_route.tcl
 	$(OPENROAD) -log $(LOGS_DIR)/8_2_route.log flow/detail_route.tcl
 
-# routing ECO on the nets that detailed routing left with a violation; not
-# in the chain to the final database while its one net cannot be cleaned
-# by routing (runs/07_first_routed_layout.rst)
-$(BUILD_DIR)/8_3_eco.odb: $(BUILD_DIR)/8_route.odb $(STAGE_COMMON) flow/eco_route.tcl
-	$(OPENROAD) -log $(LOGS_DIR)/8_3_eco.log flow/eco_route.tcl
+# timing ECO on the routed database with extracted parasitics: clock leaf
+# drivers sized for the TT pin slew, setup by sizing, hold in every mode at
+# SS and FF, then incremental routing and a check on a new extraction.
+# The margins stand here rather than in flow/settings.mk, which every stage
+# reads. Setup: the gap between the ECO's extraction and sign-off's; hold:
+# the same gap and the margin kept for flat timing at the chip.
+ECO_MARGINS := SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 CLOCK_SLEW_TARGET_PS=52
+$(BUILD_DIR)/8_2_eco.odb: $(BUILD_DIR)/8_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) \
+    flow/design_setup.tcl flow/eco_timing.tcl flow/eco_timing_modes.tcl
+	$(ECO_MARGINS) $(OPENROAD) -log $(LOGS_DIR)/8_2_eco.log flow/eco_timing.tcl
 
 # port nets named after their ports again on the routed database
-$(BUILD_DIR)/8_4_port_nets.odb: $(BUILD_DIR)/8_route.odb flow/eco_port_nets.tcl
-	$(OPENROAD) -log $(LOGS_DIR)/8_4_port_nets.log flow/eco_port_nets.tcl
+$(BUILD_DIR)/8_4_port_nets.odb: $(BUILD_DIR)/8_2_eco.odb flow/eco_port_nets.tcl
+	PORT_NETS_INPUT=$(BUILD_DIR)/8_2_eco.odb $(OPENROAD) -log $(LOGS_DIR)/8_4_port_nets.log flow/eco_port_nets.tcl
 
 # fill, supply connections, DEF and netlist
 $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.v &: $(BUILD_DIR)/8_4_port_nets.odb $(STAGE_COMMON) flow/final.tcl

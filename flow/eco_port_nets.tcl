@@ -4,7 +4,7 @@
 # takes that net for the port itself (two drivers on scan_in, a loop through
 # scan_out). Here each port's own net takes the port's name again and the
 # chain-side net gets a name of its own. Names only: no wire moves.
-read_db $::env(BUILD_DIR)/8_route.odb
+read_db $::env(PORT_NETS_INPUT)
 set block [ord::get_db_block]
 set renamed 0
 foreach bterm [$block getBTerms] {

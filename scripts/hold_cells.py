@@ -15,7 +15,7 @@ SEQUENTIAL = re.compile(r"(SDF|DFF|ICG|DHL|DLL)")
 CLOCK_GATE = re.compile(r"ICG")
 CLOCK_BUFFER = re.compile(r"(BUF|INV|CKINV|HB\d)")
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
-CLASSES = ("scan input", "functional data", "SRAM input", "output port", "other")
+CLASSES = ("scan input", "functional data", "SRAM input", "output port", "other", "mixed")
 
 problems = []
 
@@ -249,6 +249,7 @@ def main():
     cell_count = collections.Counter()
     further = collections.Counter()
     masters = collections.Counter()
+    mixes = collections.Counter()
     for members in chains:
         names = {member.getName() for member in members}
         nets = [net for member in members for net in output_nets(member)]
@@ -257,10 +258,13 @@ def main():
         if nearest is None:
             problems.append(f"chain at {head} reaches no endpoint")
             continue
+        # A chain whose nearest endpoints are of several classes at the same
+        # depth serves them all, so it counts as mixed, with the classes kept.
         if len(nearest) > 1:
-            problems.append(f"chain at {head} cannot be classified, its nearest endpoints are {', '.join(sorted(nearest))}")
-            continue
-        kind = next(iter(nearest))
+            kind = "mixed"
+            mixes[" + ".join(sorted(nearest))] += len(members)
+        else:
+            kind = next(iter(nearest))
         chain_count[kind] += 1
         cell_count[kind] += len(members)
         further[kind] += len(reached) > 1
@@ -272,6 +276,8 @@ def main():
     for kind in CLASSES:
         print(f"{kind:<16} {chain_count[kind]:>7,} {cell_count[kind]:>7,} {100 * cell_count[kind] / instances:>6.2f}%  "
               f"{further[kind]:>24,}")
+    for mix, count in mixes.most_common():
+        print(f"  mixed: {mix}, {count:,} cells")
     total = sum(cell_count.values())
     outside = total - cell_count["SRAM input"]
     print(f"{'all':<16} {sum(chain_count.values()):>7,} {total:>7,} {100 * total / instances:>6.2f}%")

@@ -1,0 +1,467 @@
+# Timing ECO on the routed database, on extracted parasitics in every mode
+#
+# The stage runs each step in an openroad process of its own, and this
+# process only starts them in turn (ECO_STEP unset). extract_parasitics
+# rewrites the wires of the block it reads (it orders the path of every
+# net), and detailed routing of such a block found 1.5 million violations
+# in its first pass, so extraction never runs on the block that is routed.
+# Separate steps also keep the timing scenes out of the router's memory.
+set eco_script [file normalize [info script]]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(BUILD_DIR)/8_route.odb"}]
+set summary_file $::env(REPORTS_DIR)/8_2_eco_timing.txt
+set placed $::env(BUILD_DIR)/8_2_eco_placed.odb
+set routed $::env(BUILD_DIR)/8_2_eco_routed.odb
+set drc_report $::env(REPORTS_DIR)/8_2_eco_drc.rpt
+set clock_sizes $::env(BUILD_DIR)/8_2_eco_clock_sizes.txt
+# Clock pin slew that sends a leaf driver to a larger size, at TT, in ps.
+# Sign-off bars 60 ps at TT; the issue's target for the leaves is about 50.
+set clock_slew_target [expr {[info exists ::env(CLOCK_SLEW_TARGET_PS)] ? $::env(CLOCK_SLEW_TARGET_PS) : 52.0}]
+
+proc append_summary {lines} {
+  set file [open $::summary_file a]
+  puts $file [join $lines \n]
+  close $file
+}
+
+proc load_timing {database spef} {
+  # Scenes of several modes each name their libraries, so the corners are
+  # read without define_corners.
+  set read_files {}
+  foreach file [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+    if {$file ni $read_files} {
+      read_liberty $file
+      lappend read_files $file
+    }
+  }
+  set_thread_count $::env(THREADS)
+  read_db $database
+  foreach corner {slow fast} {
+    read_spef -name $corner $spef
+  }
+  uplevel #0 [list source $::env(FLOW_DIR)/eco_timing_modes.tcl]
+}
+
+proc prepare_global_route {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+  set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+}
+
+# Stage
+if {$step eq "stage"} {
+  set started [clock seconds]
+  proc run_step {name args} {
+    set ::env(ECO_STEP) $name
+    set ::env(ECO_ARGS) $args
+    set log $::env(LOGS_DIR)/8_2_eco_$name[expr {$name eq "extract" ? "_[file rootname [file tail [lindex $args 1]]]" : ""}].log
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $log $::eco_script >@ stdout 2>@ stderr
+    unset ::env(ECO_STEP) ::env(ECO_ARGS)
+  }
+  file delete -force $summary_file $drc_report $::env(BUILD_DIR)/8_2_eco.odb $::env(BUILD_DIR)/8_2_eco_violations.odb
+  append_summary [list "Timing ECO of $input on extracted parasitics, hold margin $::env(HOLD_MARGIN_PS) ps" "" \
+    [format "%-24s %-8s %-3s %9s %11s %6s %9s %11s %6s" stage mode "" "setup WNS" "setup TNS" fail \
+      "hold WNS" "hold TNS" fail]]
+
+  run_step extract $input $::env(BUILD_DIR)/8_2_eco_input.spef
+  run_step clock
+  run_step repair
+  run_step route
+  run_step extract $routed $::env(BUILD_DIR)/8_2_eco.spef
+  run_step check
+
+  set violations 0
+  set report [open $drc_report]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+  append_summary [list "routing violations left: $violations" \
+    [format "run time: %.1f min" [expr {([clock seconds] - $started) / 60.0}]]]
+  # A routed result with violations is kept under another name for a look.
+  if {$violations} {
+    file rename -force $routed $::env(BUILD_DIR)/8_2_eco_violations.odb
+    error "$violations routing violations left after the timing ECO (8_2_eco_drc.rpt, 8_2_eco_violations.odb)"
+  }
+  file rename -force $routed $::env(BUILD_DIR)/8_2_eco.odb
+  exit
+}
+
+# Extraction of one database to one SPEF
+if {$step eq "extract"} {
+  lassign $::env(ECO_ARGS) database spef
+  read_db $database
+  # Neither the extraction rules nor the technology LEF give the cuts a
+  # resistance, so they take the platform's figures (kohm in setRC.tcl).
+  set tech [ord::get_db_tech]
+  set rc_file [open $::env(SETRC_TCL)]
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+      [$tech findLayer $cut] setResistance [expr {$kohm * 1000.0}]
+    }
+  }
+  close $rc_file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+# Leaf drivers of slow clock pins
+# Sign-off reads the clock pin slew at TT, which the repair scenes (SS and
+# FF) do not give, so this step loads the TT views on the extracted input
+# and lists every driver of a register clock pin whose slew passes the
+# target, with a larger cell of the same function and Vt. Gate copies go to
+# ICGx8DC, buffers to BUFx12f or, from BUFx12f up, to BUFx16f. The repair
+# step makes the swaps, so that legalization and routing treat them like
+# its own resized cells.
+if {$step eq "clock"} {
+  foreach file $::env(SLOW_LIBS) {
+    read_liberty [string map {_SS_nldm _TT_nldm} $file]
+  }
+  set_thread_count $::env(THREADS)
+  read_db $input
+  read_spef $::env(BUILD_DIR)/8_2_eco_input.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set worst {}
+  set slow_pins 0
+  foreach pin [all_registers -clock_pins] {
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property $pin slew_max_$edge]
+      if {[string is double -strict $value] && $value > $slew} {
+        set slew $value
+      }
+    }
+    # get_property gives the slew in the libraries' unit, the ps
+    if {$slew <= $clock_slew_target} {
+      continue
+    }
+    incr slow_pins
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "clock net [get_full_name $net] has [llength $driver] drivers"
+    }
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+      dict set worst $name $slew
+    }
+  }
+  if {![dict size $worst] && $slow_pins} {
+    error "slow clock pins without drivers"
+  }
+  set lines {}
+  set unsized {}
+  dict for {name slew} $worst {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(ICG|BUF)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> kind size vt]} {
+      lappend unsized "$name $master [format %.1f $slew]"
+      continue
+    }
+    if {$kind eq "ICG"} {
+      set target ICGx8DC
+    } else {
+      set index [lsearch -exact $buffer_sizes BUF$size]
+      if {$index < 0} {
+        lappend unsized "$name $master [format %.1f $slew]"
+        continue
+      }
+      set target [expr {$index < [lsearch -exact $buffer_sizes BUFx12f] ? "BUFx12f" : \
+        [lindex $buffer_sizes [expr {min($index + 1, [llength $buffer_sizes] - 1)}]]}]
+    }
+    set target ${target}_ASAP7_75t_$vt
+    if {$target ne $master} {
+      lappend lines [format "%s %s %s %.1f" $name $master $target $slew]
+    } else {
+      lappend unsized "$name $master [format %.1f $slew]"
+    }
+  }
+  set file [open $clock_sizes w]
+  puts -nonewline $file [join [concat $lines {}] \n]
+  if {[llength $lines]} {
+    puts $file ""
+  }
+  close $file
+  append_summary [list "clock pins over [format %.0f $clock_slew_target] ps at TT on the input: $slow_pins;\
+    leaf drivers to a larger size: [llength $lines]; at their largest or of another kind: [llength $unsized]" \
+    {*}[lmap line $unsized {format "  not resized: %s" $line}]]
+  exit
+}
+
+# Repair and legalization
+if {$step eq "repair"} {
+  load_timing $input $::env(BUILD_DIR)/8_2_eco_input.spef
+  source $::env(FLOW_DIR)/design_setup.tcl
+  prepare_global_route
+  set block [ord::get_db_block]
+  append_summary [timing_summary "routed input"]
+
+  # A net keeps its wires only if its pins, their cells and their places
+  # are all as they were.
+  proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set signatures {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set signatures [$net getName] [net_signature $net]
+    }
+  }
+
+  # Nets that repair creates or changes get placement estimates, and every
+  # other net keeps its extracted parasitics. Without a source the new nets
+  # carry no wire at all (EST-0027), and hold buffers then came out of
+  # routing on long wires with up to 366 ps of delay.
+  est::set_parasitics_src placement
+  global_route -start_incremental
+
+  # Leaf drivers that the clock step listed
+  set file [open $clock_sizes]
+  set clock_resized 0
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 0} {
+      continue
+    }
+    lassign $line name master target
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "clock driver $name is not a $master"
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+    incr clock_resized
+  }
+  close $file
+  append_summary [timing_summary "after $clock_resized clock sizes"]
+
+  repair_design
+  append_summary [timing_summary "after repair_design"]
+  # Setup is repaired by sizing, Vt swaps and pin swaps only. On this
+  # routed database the buffer moves ask the global router for a net's
+  # route and stop the stage (GRT-0703), and buffer removal crashed in
+  # stitchTrees.
+  set setup_moves {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 50 -max_passes 200 -max_utilization 75 \
+    {*}$setup_moves
+  append_summary [timing_summary "after setup repair"]
+
+  # Hold in every mode at both corners
+  # The HB delay cells are barred with the other weak xp cells, but for
+  # hold one of them does the work of several buffers. With extracted
+  # parasitics the resizer counts only some of the cells that it adds and
+  # can stop after its first pass, so it is called again while the total
+  # hold slack of the scenes stays under the margin and still improves.
+  proc hold_total {} {
+    set total 0.0
+    foreach scene [get_scenes *] {
+      set total [expr {$total + [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]}]
+    }
+    return $total
+  }
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set total [hold_total]
+  for {set round 1} {$round <= 5} {incr round} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(HOLD_MARGIN_PS)} {
+      break
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 -max_utilization 80
+    set previous $total
+    set total [hold_total]
+    puts [format "hold repair round %d: total hold slack below zero %.1f ps" $round $total]
+    if {$total <= $previous} {
+      break
+    }
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  append_summary [timing_summary "after hold repair"]
+
+  # Hold repair keeps the setup slack of every scene, so this runs only if
+  # setup was left failing before it.
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(SETUP_MARGIN_PS)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 50 -max_passes 200 -max_utilization 75 \
+      {*}$setup_moves
+    append_summary [timing_summary "after second setup repair"]
+  }
+
+  # Legalize new and resized cells only
+  set locked {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  append_summary [timing_summary "after legalization"]
+
+  # Wires of changed nets
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  global_route -end_incremental -verbose
+
+  set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+  append_summary [list "cells: [dict size $masters] in, $added added, $resized resized;\
+    wires destroyed on $destroyed changed nets"]
+  write_db $placed
+  exit
+}
+
+# Detailed routing
+if {$step eq "route"} {
+  set single_corner 1
+  source $::env(FLOW_DIR)/libraries.tcl
+  read_db $placed
+  prepare_global_route
+  set block [ord::get_db_block]
+
+  # The router can stop with DRT-1231 on a pin of a net that the ECO did
+  # not touch, whose access the new cells took away. That net loses its
+  # wires too, and the router runs again.
+  proc route_detail {} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $::drc_report \
+        -or_seed 1 -drc_report_iter_step 5 -verbose 1} message]
+      set output [utl::teeStringEnd]
+      if {!$failed} {
+        return
+      }
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+      if {![llength $pins] || $attempt == 4} {
+        error "detailed routing failed: $message"
+      }
+      foreach {match pin} $pins {
+        set net NULL
+        if {[regexp {^PIN/(.+)$} $pin -> port]} {
+          set net [[$block findBTerm $port] getNet]
+        } elseif {[regexp {^(.+)/([^/]+)$} $pin -> inst_name term]} {
+          set inst [$block findInst $inst_name]
+          if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+          }
+          if {$inst ne "NULL"} {
+            set net [[$inst findITerm $term] getNet]
+          }
+        }
+        if {$net eq "NULL"} {
+          error "pin $pin of DRT-1231 is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "DRT-1231 at $pin: wires of [$net getName] destroyed"
+      }
+    }
+  }
+
+  # Signal nets in the router's report
+  proc marked_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set report [open $::drc_report]
+    while {[gets $report line] >= 0} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+    close $report
+    return $nets
+  }
+
+  route_detail
+
+  # The router settles on markers between new and old wires that it does
+  # not rip up by itself, so the nets at each marker are routed again.
+  for {set round 1} {$round <= 2} {incr round} {
+    set nets [marked_nets]
+    if {![llength $nets]} {
+      break
+    }
+    puts "rerouting [llength $nets] nets at routing markers, round $round"
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    route_detail
+  }
+
+  # Antennas left by the router
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 20
+    route_detail
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/8_2_eco_antennas.txt
+  global_connect
+  write_db $routed
+  exit
+}
+
+# Timing of the routed result
+if {$step eq "check"} {
+  load_timing $routed $::env(BUILD_DIR)/8_2_eco.spef
+  append_summary [timing_summary "routed and extracted"]
+  append_summary [list "cells in the routed result: [llength [[ord::get_db_block] getInsts]]"]
+  set paths $::env(REPORTS_DIR)/8_2_eco_paths.txt
+  report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} -digits 1 > $paths
+  foreach scene [get_scenes *] {
+    report_checks -path_delay min -scenes $scene -fields {slew cap fanout} -digits 1 >> $paths
+  }
+  exit
+}
+
+error "unknown ECO_STEP $step"
