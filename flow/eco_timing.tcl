@@ -17,6 +17,9 @@ set clock_sizes $::env(BUILD_DIR)/8_2_eco_clock_sizes.txt
 # Clock pin slew that sends a leaf driver to a larger size, at TT, in ps.
 # Sign-off bars 60 ps at TT; the issue's target for the leaves is about 50.
 set clock_slew_target [expr {[info exists ::env(CLOCK_SLEW_TARGET_PS)] ? $::env(CLOCK_SLEW_TARGET_PS) : 52.0}]
+# Clock insertion at SS that sends a leaf driver to a larger size, in ps,
+# against the project's 350 ps
+set clock_latency_target [expr {[info exists ::env(CLOCK_LATENCY_TARGET_PS)] ? $::env(CLOCK_LATENCY_TARGET_PS) : 340.0}]
 
 proc append_summary {lines} {
   set file [open $::summary_file a]
@@ -56,7 +59,9 @@ if {$step eq "stage"} {
   proc run_step {name args} {
     set ::env(ECO_STEP) $name
     set ::env(ECO_ARGS) $args
-    set log $::env(LOGS_DIR)/8_2_eco_$name[expr {$name eq "extract" ? "_[file rootname [file tail [lindex $args 1]]]" : ""}].log
+    set suffix [expr {$name eq "extract" ? "_[file rootname [file tail [lindex $args 1]]]" : \
+      ($name eq "clock" ? "_$args" : "")}]
+    set log $::env(LOGS_DIR)/8_2_eco_$name$suffix.log
     exec openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $log $::eco_script >@ stdout 2>@ stderr
     unset ::env(ECO_STEP) ::env(ECO_ARGS)
   }
@@ -66,7 +71,8 @@ if {$step eq "stage"} {
       "hold WNS" "hold TNS" fail]]
 
   run_step extract $input $::env(BUILD_DIR)/8_2_eco_input.spef
-  run_step clock
+  run_step clock TT
+  run_step clock SS
   run_step repair
   run_step route
   run_step extract $routed $::env(BUILD_DIR)/8_2_eco.spef
@@ -111,17 +117,21 @@ if {$step eq "extract"} {
   exit
 }
 
-# Leaf drivers of slow clock pins
-# Sign-off reads the clock pin slew at TT, which the repair scenes (SS and
-# FF) do not give, so this step loads the TT views on the extracted input
-# and lists every driver of a register clock pin whose slew passes the
-# target, with a larger cell of the same function and Vt. Gate copies go to
-# ICGx8DC, buffers to BUFx12f or, from BUFx12f up, to BUFx16f. The repair
-# step makes the swaps, so that legalization and routing treat them like
-# its own resized cells.
+# Leaf drivers of slow and late clock pins
+# Sign-off reads the clock pin slew at TT, and the project's clock report
+# the insertion at SS without derates; the repair scenes give neither. So
+# this step loads one corner's views on the extracted input (ECO_ARGS: TT
+# or SS) and lists the driver of every register clock pin whose slew at TT
+# or whose insertion at SS passes its target, with a larger cell of the same
+# function and Vt. In run 10 the latest sinks at SS sat on the leaves with
+# the slowest pin slew, so one larger leaf driver serves both. Gate copies
+# go to ICGx8DC, buffers to BUFx12f or, from BUFx12f up, one size larger.
+# The repair step makes the swaps, so that legalization and routing treat
+# them like its own resized cells.
 if {$step eq "clock"} {
+  set corner $::env(ECO_ARGS)
   foreach file $::env(SLOW_LIBS) {
-    read_liberty [string map {_SS_nldm _TT_nldm} $file]
+    read_liberty [string map [list _SS_nldm _${corner}_nldm] $file]
   }
   set_thread_count $::env(THREADS)
   read_db $input
@@ -129,71 +139,84 @@ if {$step eq "clock"} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
+  # The insertion is the tree's own latency, as in scripts/clock_report.tcl.
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  if {$corner eq "TT"} {
+    set property slew
+    set target $clock_slew_target
+  } elseif {$corner eq "SS"} {
+    set property arrival
+    set target $clock_latency_target
+  } else {
+    error "clock step for TT or SS, not $corner"
+  }
   set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   set worst {}
-  set slow_pins 0
+  set over 0
+  set largest 0.0
+  # The insertion is the late rising arrival of clk, counted from its
+  # rising edge, as the clock report takes it.
+  set clk_edge [sta::time_sta_ui [[lindex [get_clocks clk] 0] time rise]]
   foreach pin [all_registers -clock_pins] {
-    set slew 0.0
-    foreach edge {rise fall} {
-      set value [get_property $pin slew_max_$edge]
-      if {[string is double -strict $value] && $value > $slew} {
-        set slew $value
+    # get_property gives slew and arrival in the libraries' unit, the ps
+    set value 0.0
+    if {$property eq "slew"} {
+      foreach edge {rise fall} {
+        set edge_value [get_property $pin slew_max_$edge]
+        if {[string is double -strict $edge_value] && $edge_value > $value} {
+          set value $edge_value
+        }
       }
+    } elseif {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      set value [expr {[get_property $pin arrival_max_rise] - $clk_edge}]
     }
-    # get_property gives the slew in the libraries' unit, the ps
-    if {$slew <= $clock_slew_target} {
+    set largest [expr {max($largest, $value)}]
+    if {$value <= $target} {
       continue
     }
-    incr slow_pins
+    incr over
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
       error "clock net [get_full_name $net] has [llength $driver] drivers"
     }
-    set inst [get_cells -of_objects $driver]
-    set name [get_full_name $inst]
-    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
-      dict set worst $name $slew
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $value} {
+      dict set worst $name $value
     }
   }
-  if {![dict size $worst] && $slow_pins} {
-    error "slow clock pins without drivers"
+  if {$largest <= 0.0} {
+    error "no clock pin has a $property at $corner"
   }
   set lines {}
   set unsized {}
-  dict for {name slew} $worst {
+  dict for {name value} $worst {
     set master [get_property [get_cells $name] ref_name]
-    if {![regexp {^(ICG|BUF)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> kind size vt]} {
-      lappend unsized "$name $master [format %.1f $slew]"
-      continue
-    }
-    if {$kind eq "ICG"} {
-      set target ICGx8DC
-    } else {
-      set index [lsearch -exact $buffer_sizes BUF$size]
-      if {$index < 0} {
-        lappend unsized "$name $master [format %.1f $slew]"
-        continue
+    set size_to {}
+    if {[regexp {^ICGx\w+_ASAP7_75t_(\w+)$} $master -> vt]} {
+      set size_to ICGx8DC_ASAP7_75t_$vt
+    } elseif {[regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+      set index [lsearch -exact $buffer_sizes $size]
+      if {$index >= 0} {
+        set index [expr {max($index + 1, [lsearch -exact $buffer_sizes BUFx12f])}]
+        set size_to [lindex $buffer_sizes [expr {min($index, [llength $buffer_sizes] - 1)}]]_ASAP7_75t_$vt
       }
-      set target [expr {$index < [lsearch -exact $buffer_sizes BUFx12f] ? "BUFx12f" : \
-        [lindex $buffer_sizes [expr {min($index + 1, [llength $buffer_sizes] - 1)}]]}]
     }
-    set target ${target}_ASAP7_75t_$vt
-    if {$target ne $master} {
-      lappend lines [format "%s %s %s %.1f" $name $master $target $slew]
+    if {$size_to eq "" || $size_to eq $master} {
+      lappend unsized [format "%s %s %.1f" $name $master $value]
     } else {
-      lappend unsized "$name $master [format %.1f $slew]"
+      lappend lines [format "%s %s %s %.1f" $name $master $size_to $value]
     }
   }
-  set file [open $clock_sizes w]
-  puts -nonewline $file [join [concat $lines {}] \n]
-  if {[llength $lines]} {
-    puts $file ""
+  set file [open $clock_sizes [expr {$corner eq "TT" ? "w" : "a"}]]
+  foreach line $lines {
+    puts $file $line
   }
   close $file
-  append_summary [list "clock pins over [format %.0f $clock_slew_target] ps at TT on the input: $slow_pins;\
-    leaf drivers to a larger size: [llength $lines]; at their largest or of another kind: [llength $unsized]" \
-    {*}[lmap line $unsized {format "  not resized: %s" $line}]]
+  append_summary [list [format "clock pins with %s over %.0f ps at %s: %d (largest %.1f ps); leaf drivers to a larger\
+    size: %d; at their largest or of another kind: %d" $property $target $corner $over $largest [llength $lines] \
+    [llength $unsized]] {*}[lmap line $unsized {format "  not resized: %s" $line}]]
   exit
 }
 
@@ -247,6 +270,9 @@ if {$step eq "repair"} {
     }
     lassign $line name master target
     set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $target} {
+      continue
+    }
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
       error "clock driver $name is not a $master"
     }
