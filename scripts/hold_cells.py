@@ -82,6 +82,7 @@ def endpoint_class(iterm):
 def classify(chain_nets, chain_cells):
     """Classes of the nearest endpoints and of all endpoints reached through combinational logic."""
     nearest = None
+    nearest_cells = []
     reached = set()
     seen = set()
     level = list(chain_nets)
@@ -100,13 +101,15 @@ def classify(chain_nets, chain_cells):
                 kind = endpoint_class(iterm)
                 if kind:
                     found.add(kind)
+                    if nearest is None:
+                        nearest_cells.append(plain(iterm.getInst().getName()))
                 else:
                     following.extend(output_nets(iterm.getInst()))
         if found and nearest is None:
             nearest = found
         reached |= found
         level = following
-    return nearest, reached
+    return nearest, reached, nearest_cells
 
 
 def hold_chains(block):
@@ -250,10 +253,11 @@ def main():
     further = collections.Counter()
     masters = collections.Counter()
     mixes = collections.Counter()
+    functional_units = collections.Counter()
     for members in chains:
         names = {member.getName() for member in members}
         nets = [net for member in members for net in output_nets(member)]
-        nearest, reached = classify(nets, names)
+        nearest, reached, nearest_cells = classify(nets, names)
         head = members[0].getName()
         if nearest is None:
             problems.append(f"chain at {head} reaches no endpoint")
@@ -265,6 +269,11 @@ def main():
             mixes[" + ".join(sorted(nearest))] += len(members)
         else:
             kind = next(iter(nearest))
+        if kind == "functional data":
+            # the unit, and in the merge array the run queue, of the first endpoint
+            parts = sorted(nearest_cells)[0].split(".")
+            unit = ".".join(parts[:2]) if parts[0] == "u_merge_array" and len(parts) > 2 else parts[0]
+            functional_units[re.sub(r"\[\d+\]", "[*]", unit)] += len(members)
         chain_count[kind] += 1
         cell_count[kind] += len(members)
         further[kind] += len(reached) > 1
@@ -276,6 +285,8 @@ def main():
     for kind in CLASSES:
         print(f"{kind:<16} {chain_count[kind]:>7,} {cell_count[kind]:>7,} {100 * cell_count[kind] / instances:>6.2f}%  "
               f"{further[kind]:>24,}")
+    for unit, count in functional_units.most_common(8):
+        print(f"  functional data in {unit}: {count:,} cells")
     for mix, count in mixes.most_common():
         print(f"  mixed: {mix}, {count:,} cells")
     total = sum(cell_count.values())
