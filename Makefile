@@ -209,8 +209,8 @@ $(CLOCK_REPORTS): clock-report-%:
 	  $(OPENROAD) -log $(LOGS_DIR)/clock_report_$*.log scripts/clock_report.tcl
 
 # picture of the routed layout for the README
-layout-image: $(BUILD_DIR)/8_route.odb
-	IMAGE_RESOLUTION=0.45 IMAGE_DB=$(BUILD_DIR)/8_route.odb IMAGE_OUT=$(CURDIR)/doc/images/routed_12_runs.png \
+layout-image: $(BUILD_DIR)/8_2_eco.odb
+	IMAGE_RESOLUTION=0.45 IMAGE_DB=$(BUILD_DIR)/8_2_eco.odb IMAGE_OUT=$(CURDIR)/doc/images/routed_12_runs.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS_DIR)/layout_image.log flow/image.tcl
 
 # hold cells by endpoint class after the tree and on the final layout

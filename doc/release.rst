@@ -60,39 +60,45 @@ otherwise.
      - File
      - Rebuilt by
    * - GDS
-     - ``9_final.gds``, with the platform's cell layouts. The macros have
-       no layout in it
+     - ``9_final.gds``, with the platform's layer map and cell layouts.
+       The macros are abstracts in it
      - ``make gds``
    * - netlist without physical cells
-     - ``9_final.v``, without fill and taps
-     - ``make final``
+     - ``views/rondavel_mrg.v``, without the cells that have supply pins only (fill, taps, decaps)
+     - ``make views``
    * - netlist with physical cells
-     - not written yet, see the open items. ``9_final.def`` holds every
-       instance
-     - ``make final``
+     - ``views/rondavel_mrg_physical.v``, every instance of the layout with its supply connections
+     - ``make views``
    * - SPEF at SS, TT and FF
      - ``views/rondavel_mrg_SS.spef``, ``_TT``, ``_FF``
      - ``make views``
    * - abstract LEF
-     - ``views/rondavel_mrg.lef``
+     - ``views/rondavel_mrg.lef``, pins on their edge and layer, the M8
+       and M9 straps as supply pins; committed in ``views/``
      - ``make views``
-   * - Liberty abstracts at SS, TT and FF
-     - ``views/rondavel_mrg_SS.lib``, ``_TT``, ``_FF``, func mode only, see
-       the open items
+   * - Liberty abstracts
+     - ``views/rondavel_mrg_<mode>_<corner>.lib`` for func, shift and
+       capture at SS, TT and FF, each written in a session of its own
+       from the mode's SDC without ``set_driving_cell``; committed in
+       ``views/``
      - ``make views``
    * - SDC per mode
-     - ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc`` in the
-       repository, and ``views/func_SS.sdc`` (and TT, FF), the func copy
-       without ``set_driving_cell`` that the abstracts were written from
-     - committed, and ``make views``
+     - ``views/func.sdc``, ``shift.sdc`` and ``capture.sdc``, copies of
+       ``constraints/`` as signed off
+     - ``make views``
    * - chain definitions
-     - ``scan_chains.txt``
-     - ``make scan``
+     - ``views/scan_chains.txt``
+     - ``make views``
    * - IR maps
      - ``ir/ir_func_VDD.csv``, ``ir_func_VSS.csv``, ``ir_shift_VDD.csv``
        and ``ir_shift_VSS.csv``, the voltage at every cell and macro supply
-       pin
+       pin, and the pictures in ``doc/images``
      - ``make ir-check``, part of ``make signoff``
+
+Sign-off holds the committed LEF and Liberty files equal to what the flow
+builds (its ``rebuilt`` check). ``make abstract-check`` times each port from
+the Liberty abstract in a one-cell wrapper and from the block with its own
+parasitics, and fails where they differ by more than 5 ps.
 
 The mode SDCs read the ``signoff`` command's ``sdc.tcl`` for
 ``at_mean_arrival``, which counts each port budget from the mean clock
