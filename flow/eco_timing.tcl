@@ -269,14 +269,19 @@ if {$step eq "repair"} {
       continue
     }
     lassign $line name master target
+    # The database keeps the brackets of generate names escaped.
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst ne "NULL" && [[$inst getMaster] getName] eq $target} {
       continue
     }
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-      error "clock driver $name is not a $master"
+      error "clock driver $name is not a $master in the database"
     }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+    # The timer follows a master swap in the database.
+    $inst swapMaster [[ord::get_db] findMaster $target]
     incr clock_resized
   }
   close $file
