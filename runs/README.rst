@@ -119,6 +119,15 @@ the stage was not reached.
      - 0
      - 0 router markers, deck clean
      - 14,553
+   * - `Timing ECO <11_timing_eco.rst>`_
+     - bb420df to route, 0f5a3c1 from the ECO
+     - timing ECO on the routed database
+     - +10.5 (ECO, before routing)
+     - 0
+     - -7.8 (capture, SS, 1 endpoint)
+     - 0
+     - \-
+     - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868

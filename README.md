@@ -17,6 +17,10 @@ banks at the east end, logic in the band between; supply nets hidden.
 
 ## Status
 
+Run 11 ([record 11](runs/11_timing_eco.rst)) built the layout again from a
+clean clone and ran the new timing ECO stage on the routed database. Until
+its sign-off is recorded, the table below gives run 10.
+
 The design is **not signed off**. The full-size design went through the
 whole flow to GDS, views and the whole `signoff run` in every mode at SS, TT
 and FF ([record 10](runs/10_routed_signoff.rst)). Sign-off gives FAIL only
