@@ -108,8 +108,14 @@ $(BUILD_DIR)/8_2_eco.odb: $(BUILD_DIR)/8_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(CA
 	$(ECO_MARGINS) $(OPENROAD) -log $(LOGS_DIR)/8_2_eco.log flow/eco_timing.tcl
 
 # port nets named after their ports again on the routed database
-$(BUILD_DIR)/8_4_port_nets.odb: $(BUILD_DIR)/8_2_eco.odb flow/eco_port_nets.tcl
-	PORT_NETS_INPUT=$(BUILD_DIR)/8_2_eco.odb $(OPENROAD) -log $(LOGS_DIR)/8_4_port_nets.log flow/eco_port_nets.tcl
+# ECO=1 takes the timing ECO's result into the final database. Its
+# incremental routing left markers on the full-size layout of run 11
+# (runs/11_timing_eco.rst), so the chain reads the detailed route unless
+# ECO=1 is given.
+ECO ?= 0
+PORT_NETS_INPUT := $(BUILD_DIR)/$(if $(filter 1,$(ECO)),8_2_eco.odb,8_route.odb)
+$(BUILD_DIR)/8_4_port_nets.odb: $(PORT_NETS_INPUT) flow/eco_port_nets.tcl
+	PORT_NETS_INPUT=$(PORT_NETS_INPUT) $(OPENROAD) -log $(LOGS_DIR)/8_4_port_nets.log flow/eco_port_nets.tcl
 
 # fill, supply connections, DEF and netlist
 $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.v &: $(BUILD_DIR)/8_4_port_nets.odb $(STAGE_COMMON) flow/final.tcl
@@ -209,8 +215,8 @@ $(CLOCK_REPORTS): clock-report-%:
 	  $(OPENROAD) -log $(LOGS_DIR)/clock_report_$*.log scripts/clock_report.tcl
 
 # picture of the routed layout for the README
-layout-image: $(BUILD_DIR)/8_2_eco.odb
-	IMAGE_RESOLUTION=0.45 IMAGE_DB=$(BUILD_DIR)/8_2_eco.odb IMAGE_OUT=$(CURDIR)/doc/images/routed_12_runs.png \
+layout-image: $(PORT_NETS_INPUT)
+	IMAGE_RESOLUTION=0.45 IMAGE_DB=$(PORT_NETS_INPUT) IMAGE_OUT=$(CURDIR)/doc/images/routed_12_runs.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS_DIR)/layout_image.log flow/image.tcl
 
 # hold cells by endpoint class after the tree and on the final layout
