@@ -5,17 +5,22 @@ RONDAVEL-MRG release 1.0
 Release 1.0 hands one RONDAVEL-MRG engine to chip integration. It is the
 sorted-run merge and version resolver built with 12 runs, as one flat ASAP7
 block at 1,176 ps (850 MHz) with six ``fakeram7_64x256`` key banks, three
-``fakeram7_128x64`` value banks and staggered-clock scan. The release is
-not signed off. The items that stay open are listed below with their figures
-and causes, and the views come from the best routed database.
+``fakeram7_128x64`` value banks and staggered-clock scan.
 
-No release run (``make release``) has been recorded yet, so this page names
-no release commit. The figures on this page are those of run 08 (runs record
-Whole sign-off on the routed layout, flow of commit f8c6c4d) where not stated
-otherwise. Run 10 (runs record Routed layout with the new tree, flow of
-commit 528ee6e) closed shift hold, routing, scan_en timing and the abstract
-check, and its figures are in the README.
+**Release 1.0 is not signed off.** It is built from the best routed
+database, that of run 11 (runs record Timing ECO on the routed layout, and
+the release build), and the items that stay open are listed below with
+their figures and causes.
 
+The release build is run 11: a clean clone of commit bb420df built every
+stage to detailed routing; the clone was then taken forward to commit
+a24b996 and later to the commit that holds the views of that build, whose
+changes touch no stage before routing (the timing ECO stage, the choice of
+the routed database for the final stage, documents), and there ``make
+signoff`` and ``make release`` (``signoff run --release``) ran. The release
+commit is the commit that holds those views, named in the README. A build
+of every stage from a clean clone of the release commit itself was not made
+in this release, so that it gives the same database was not checked.
 
 Design and outline
 ==================
@@ -111,7 +116,8 @@ there too.
 Sign-off figures
 ================
 
-All figures are those of run 08.
+Figures of run 11 from ``signoff run`` and the project's checks on the
+final database, unless a row names run 10.
 
 .. list-table::
    :header-rows: 1
@@ -119,95 +125,82 @@ All figures are those of run 08.
 
    * - Target
      - Limit
-     - Run 08
+     - Run 11
      - Status
    * - sustained workload
      - 850 records per 1,000 cycles
-     - 868, and 865 with 12-cycle credits
+     - 868, and 865 with 12-cycle credits (signoff bench, pass)
      - met
-   * - coverage, lines and branches
-     - 90%
-     - 100%, 98.0%
-     - met
-   * - mutants caught
-     - 85% and 70%
-     - 96.7% and 95%
-     - met
-   * - equivalence, RTL match, structure, crossings
+   * - equivalence, RTL match, structure, crossings, gate simulation
      - pass
      - pass
      - met
    * - setup at SS, func
      - 0 ps
-     - -63.1 ps
+     - -22.4 ps on 31 endpoints
      - open
    * - hold at FF, func
      - 0 ps
-     - -9.2 ps
+     - -2.3 ps on 2 endpoints
      - open
-   * - hold in shift and capture
+   * - hold in shift
      - 0 ps
-     - -184.9 ps in shift, capture misses on 1,106 to 1,620 endpoints
+     - met at SS and FF
+     - met
+   * - hold in capture
+     - 0 ps
+     - -5.9 ps (2) at SS, -5.4 ps (9) at FF
      - open
-   * - setup in shift and capture at SS
+   * - setup in shift and capture
      - 0 ps
-     - +2,663 ps and +4,446 ps
+     - met
      - met
    * - slew and capacitance
      - Liberty limits
-     - 124 pins over 320 ps at SS
+     - 225 pins over 320 ps at SS, 168 at TT, 153 at FF
      - open
-   * - clock pin slew at TT
-     - 60 ps
-     - 107.5 ps
-     - open
-   * - clock insertion and skew
+   * - clock insertion and skew, func
      - 350 ps and 80 ps
-     - SS 451.1 ps and 86.7 ps, TT 354.4 ps and 69.3 ps, FF 305.5 ps and
-       65.8 ps
-     - open
+     - SS 374.0 ps and 84.9 ps, TT 298.5 ps and 73.8 ps, FF 260.5 ps and
+       71.3 ps
+     - open at SS
+   * - capture skew between groups
+     - 80 ps
+     - 81.6 ps at SS, 70.9 ps at TT, 67.2 ps at FF
+     - open at SS
    * - routing
      - no marker
-     - one M4 spacing marker
-     - open
-   * - DRC and LVS
-     - no error beyond a stock block's, ports traced
-     - 0 markers beyond the stock rules on 98 of 486 windows, LVS pass
+     - 0 router markers
      - met
-   * - IR at the workload's power
-     - 2.4%
-     - 0.51% at 22.78 mW
-     - met
-   * - IR at 1.25 times the workload
-     - 3% per rail
-     - VDD 0.71%, VSS 0.62%
+   * - LVS
+     - ports traced
+     - pass
      - met
    * - IR in shift, every scan flop toggling
      - 3% per rail
-     - VDD 0.17%, VSS 0.14%
+     - VDD 0.168%, VSS 0.156%
      - met
    * - SLVT share
      - 32% of instances
-     - 4.39%
+     - 5.50%
      - met
    * - scan chains
      - 32, eight a group, within 5%
-     - 32 chains of 629 to 632 flops, shift and shift-capture-shift
-       simulations pass
+     - 32 chains of 629 to 630 flops, shift simulation of the final
+       netlist passes
      - met
    * - ``scan_en`` timing
      - 0 ps at every SE and gate pin
-     - setup +2,991 ps, hold -34.0 to -64.1 ps at a few SE pins
-     - open
-   * - four-state reset
-     - no control output unknown
-     - pass
+     - pass in shift and capture at SS and FF
      - met
    * - size
-     - about 74,000 synthesized cells, about 80,000 placed before hold
-       repair
-     - 73,615 synthesized, 95,769 placed, of which 15,024 hold cells
+     - about 74,000 synthesized cells
+     - 73,615 synthesized, 85,470 standard cells in the final layout, of
+       which 4,331 hold cells
      - met
+
+The README's table gives every figure with its run, including those that
+the sign-off run of run 11 had not reported when this page was written.
 
 
 Open items
@@ -218,55 +211,33 @@ Open items
    :widths: 22 36 42
 
    * - Item
-     - Figure, run 08
+     - Figure, run 11
      - Cause
    * - setup at SS, func
-     - -63.1 ps on 31 merge loop endpoints
-     - setup was repaired on global-route estimates without a margin, and
-       63 ps were lost to extraction
-   * - hold at FF, func
-     - -9.2 ps on 16 endpoints
-     - hold was repaired on estimated parasitics, before extraction
-   * - hold in shift
-     - -184.9 ps at SS on one path into the ring's request synchronizer
-     - the ring clock tree is outside the balancing, and the flow repairs
-       hold in func mode only
-   * - hold in capture
-     - misses on 1,106 to 1,620 endpoints
-     - the balancing pads each group at its mux's ``clk`` input, which the
-       shift pins bypass, so the groups are clocked up to about 100 ps apart
+     - -22.4 ps on 31 endpoints, enable paths into gate copies
+     - a gate copy's clock arrives one cell ahead of its flops, so the
+       enable has that much less time; the timing ECO that sized these
+       paths to +10.5 ps could not be routed clean
+   * - hold at FF, func, and in capture
+     - -2.3 ps (2) in func, -5.9 ps (2) at SS and -5.4 ps (9) at FF in
+       capture
+     - repaired on global-route estimates, and extraction took the margin;
+       the ECO's hold repair is out of the final database with it
    * - slew
-     - 124 pins over 320 ps at SS (34 at TT, 54 at FF), worst 402 ps at the
-       ring clock mux
-     - repair ran on global-route estimates without a margin
-   * - clock pin slew at TT
-     - 107.5 ps at 39 of 20,170 pins
-     - the tree was estimated on M5, then routed and not repaired after
-       extraction
-   * - routing
-     - one M4 spacing marker between value bank 0's ``rdata[0]`` and value
-       bank 1, which stand 0.00 um apart
-     - the two value banks are stacked with no gap, so the floorplan needs
-       a row between them
-   * - clock insertion and skew
-     - 451.1 ps and 86.7 ps at SS
-     - the tree was balanced on placement estimates, and routing opened
-       the skew at SS from 31.7 to 86.7 ps
-   * - ``scan_en`` hold
-     - -34.0 ps at SS and -26.5 ps at FF in shift, -64.1 ps in capture, at
-       a few SE pins
-     - the tester's minimum of 0 ps is taken against each group clock's
-       source, not its mean arrival
-   * - ring placement
-     - all 479 ring-clock flops outside the west-south quadrant of scan
-       group 0
-     - the floorplan does not yet hold the ring flops in that quadrant
-   * - Liberty for shift and capture
-     - only func abstracts are written
-     - the views stage reads the func SDC alone
-   * - netlist with physical cells
-     - not written
-     - the final stage writes its netlist without fill and taps
+     - 225 pins over 320 ps at SS
+     - ``test_mode`` from its pin and the test-enable nets are held
+       constant by case analysis in every mode, and ``repair_design``
+       leaves a constant net alone
+   * - clock insertion and skew at SS
+     - 374.0 ps and 84.9 ps; capture groups 81.6 ps apart
+     - the latest sinks are run-queue entries on the leaves with the
+       slowest pin slew; the ECO that sized those leaf drivers is out of
+       the final database
+   * - hold cells outside the SRAM inputs
+     - 3.10% of instances in the final layout, against 2%
+     - flop-to-flop moves (the ring's configuration shift register, the
+       run queues' entry-to-entry shifts) whose flops hang on different
+       leaves
 
 The known weaknesses that stay after these items are closed (tie-rich rate,
 DRC window sample, typical-only SRAM views and two surviving mutants) are

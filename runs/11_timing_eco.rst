@@ -92,7 +92,104 @@ check times every net. The repair must lift those cases for the electrical
 repair, as the tree repair already does for the gate copies' test-enable
 nets.
 
-In the incremental detailed routing, the first pass stopped with DRT-1231
-on ``u_key_store.g_row[0].row_q[28]/D``, whose access point a new or moved
-cell had taken; the stage destroyed that net's wires and routed again, as
-it is written to do.
+Routing of the ECO
+------------------
+
+The incremental detailed routing did not converge. From
+``logs/8_2_eco_route.log``, violations after each iteration:
+
+- first pass: 7,336, then 863, and the router stopped with DRT-1231 on
+  ``u_key_store.g_row[0].row_q[28]/D``, whose access point a new or moved
+  cell had taken. The stage destroyed that net's wires and routed again, as
+  it is written to do;
+- second pass: 8,125, 1,642, 1,503, 958, 804, 796, then 779 in each of the
+  remaining iterations to the end of the pass. Of the 779, the router's table
+  gave 515 shorts and 138 end-of-line keep-outs on M2, and the rest spread
+  over M3 to M7;
+- the stage then took up the 712 nets at the markers again; the first
+  iteration of that pass counted 10,215 violations.
+
+Each pass begins with 12 to 14 minutes of pin access over the whole block,
+and the block's iterations run over the whole die although only 563 nets
+lost their wires. The run was stopped there, at about 2 h 30 min into the
+stage, to give the cores to the sign-off of the detailed route. So the ECO's
+result does not enter the final database: ``make`` now takes the detailed
+route into the final stage unless ``ECO=1`` is given.
+
+The likely cause, read from the marker types and counts only (the marker
+positions were not mapped against the moved cells in this run): shorts on
+M2 where the stage legalized resized and new cells among routed ones. 104
+leaf drivers were sized up, the gate copies among them from ``ICGx5``
+(1.188 um) to ``ICGx8DC`` (2.592 um), which moves them and the pins of their clock, enable and test-enable nets, while
+the router keeps the wires of every neighbour whose pins stayed. The next attempt sizes the leaves within their
+footprint (``ICGx5`` has no larger twin of the same width, so the leaf
+buffers and the clusters are the place) before routing, and takes the setup
+and hold repair of the ECO into the global-route stage's margins, so that
+the routed database needs fewer changes.
+
+Sign-off of the detailed route
+------------------------------
+
+``make -j3 gds views`` wrote the final database from the detailed route
+(``ECO`` unset), the GDS and the views; the LEF and the nine Liberty
+abstracts were committed as the flow built them, and the build was taken
+forward to that commit. ``make -j3 signoff`` and ``make release`` then ran
+side by side in the build of the clean clone. ``signoff run`` reports the
+lock check as N/A there, because that build has no locked copy beside it to
+compare; ``signoff lock`` in the working copy gave LOCK PASS (0 of 1 locked
+files missing or changed).
+
+Sign-off's failing items, as it printed them::
+
+    setup/func/SS: -0.022355 ns, u_fetch.read_ptr_q[0]$_SDFF_PN0_/QN to u_fetch.g_flight[0].u_gate.u_cell/ENA; 31 of 44273 endpoints miss, by 0.2785 ns in all
+    hold/func/FF: -0.002349 ns, u_key_store.g_bank[5].wdata_q[42]$_DFF_P_/QN to u_key_store.g_bank[5].u_sram.u_cell/wd_in[42]; 2 of 43795 endpoints miss
+    hold/capture/SS: -0.005938 ns, scan_in[0] to u_ring.config_q[0]$_SDFF_PP0_/SI; 2 of 44260 endpoints miss
+    hold/capture/FF: -0.005356 ns, u_key_store.g_row[0].row_q[170]$_DFF_P_/QN to u_tie_resolver.key_a_q[170]$_DFF_P_/D; 9 of 44260 endpoints miss
+    slew/func/SS: 225 pins over; worst _112620_/B 0.543 ns (at most 0.32)
+    slew/func/TT: 168 pins over; worst u_egress.g_wait[3].u_gate.u_cell_leaf27/SE 0.4698 ns (at most 0.32)
+    slew/func/FF: 153 pins over; worst u_egress.g_wait[3].u_gate.u_cell_leaf27/SE 0.4728 ns (at most 0.32)
+
+The same figures stand in shift and capture for slew. These agree with the
+ECO stage's own timing of the same database (its "routed input" rows). The
+slew at the SE pins of the ``u_egress.g_wait[3]`` gate copies shows that the
+tree repair's lifted case did not reach every test-enable net; the
+``_112620_/B`` group is the ``test_mode`` net.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report, func, extracted
+     - SS 289.1 to 374.0 ps, skew 84.9 ps (fail); TT 224.7 to 298.5 ps, 73.8 ps; FF 189.3 to 260.5 ps, 71.3 ps
+   * - clock report, capture, skew between groups
+     - 81.6 ps at SS (fail, 80 ps), 70.9 ps at TT, 67.2 ps at FF
+   * - SLVT share
+     - 5.50% (pass)
+   * - floorplan and chain rules
+     - pass
+   * - shift simulation of the final netlist
+     - 20,158 flop states, no mismatch
+   * - IR in shift
+     - VDD 0.168%, VSS 0.156% (pass)
+   * - scan_en timing
+     - pass in shift and capture at SS and FF
+   * - hold cells
+     - pass as a report; 3,955 after the tree (4.66%, 2.73% outside the SRAM inputs), 4,331 in the final layout (5.07%, 3.10%)
+
+The latest sink at SS is ``u_merge_array.g_run[9].g_entry[4].stored_q[111]``,
+a run-queue entry, as in run 10 (``g_run[9].g_entry[3]``, 357.0 ps). The
+tree stage is the same as in run 10, so the 17 ps more at SS came from the
+routing of the clock nets, which this run did not separate further.
+
+Functional-data hold cells in the final layout by the unit of their first
+endpoint (``scripts/hold_cells.py``): ``u_ingest`` 804, the run queues 639,
+``u_ring`` 423, ``u_fetch`` 179, ``u_value_store`` 93, ``u_tie_resolver``
+74, ``u_version_filter`` 55, ``u_key_store`` 38. The ring's share sits on
+its configuration shift register (``config_q <= {ring_si, config_q[..:1]}``)
+and its copies, and the run queues shift entry to entry: flop-to-flop moves
+with no logic between, whose two flops hang on different leaves within a
+skew of 71 to 85 ps.

@@ -119,14 +119,14 @@ the stage was not reached.
      - 0
      - 0 router markers, deck clean
      - 14,553
-   * - `Timing ECO <11_timing_eco.rst>`_
-     - bb420df to route, 0f5a3c1 from the ECO
-     - timing ECO on the routed database
-     - +10.5 (ECO, before routing)
+   * - `Timing ECO <11_timing_eco.rst>`_, clean clone
+     - bb420df to route, a24b996 from the final stage
+     - detailed route, final database, GDS, views, make signoff and make release; the timing ECO (+10.5 before its routing) did not route clean
+     - -22.4
+     - -279
+     - -2.3 (func), -5.9 (capture)
      - 0
-     - -7.8 (capture, SS, 1 endpoint)
-     - 0
-     - \-
+     - 0 router markers
      - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
@@ -134,5 +134,5 @@ lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
 records per 1,000 cycles, workload with 12-cycle credits 865, tie-rich case 33.
 ``shift_paths_excerpt.txt`` holds the shift-mode timing report before the
 tree. ``signoff.csv`` is written by ``signoff run --record`` in the whole run
-of record 10. ``excerpts/`` holds the worst paths, clock report, congestion
+of record 11. ``excerpts/`` holds the worst paths, clock report, congestion
 summary and hold-cell classes of that run.

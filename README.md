@@ -11,24 +11,24 @@ block in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout at 12 runs](doc/images/routed_12_runs.png)
 
-The picture is the routed database of run 10, built by the flow at commit
-528ee6e (`make layout-image`): key banks in two rows of facing pairs, value
-banks at the east end, logic in the band between; supply nets hidden.
+The picture is the routed database of run 11 (the detailed route that the
+final database reads), drawn by `make layout-image` in the build of that run,
+flow at commit a24b996: key banks in two rows of facing pairs, value banks at
+the east end, logic in the band between; supply nets hidden.
 
 ## Status
 
-Run 11 ([record 11](runs/11_timing_eco.rst)) built the layout again from a
-clean clone and ran the new timing ECO stage on the routed database. Until
-its sign-off is recorded, the table below gives run 10.
-
-The design is **not signed off**. The full-size design went through the
-whole flow to GDS, views and the whole `signoff run` in every mode at SS, TT
-and FF ([record 10](runs/10_routed_signoff.rst)). Sign-off gives FAIL only
-because the routing row had nothing left to fail, which is removed now; what
-stays open is listed in [signoff/pending](signoff/pending): func setup at SS
-(-33.4 ps), hold in func and capture (-3.8 and -7.0 ps), slew at the gate
-copies' test-enable pins, clock pin slew at 13 pins, clock insertion at SS
-(7 ps over 350 ps), and the share of hold cells. No release run has been made.
+The design is **not signed off**. Run 11 ([record 11](runs/11_timing_eco.rst))
+rebuilt the whole flow from a clean clone (flow of commit bb420df to detailed
+routing; the final stage, GDS and views at commit a24b996, which touches no
+stage before routing) and ran `make signoff` and `make release` on it. The
+new timing ECO stage reached +10.5 ps setup at SS and met hold in every
+scene but one on extracted parasitics, but its incremental routing did not
+converge, so the final database is the detailed route without it (`ECO=1`
+takes it in). What stays open is listed in [signoff/pending](signoff/pending):
+func setup at SS (-22.4 ps), hold in func and capture (-2.3 to -5.9 ps), slew
+on nets held constant by case analysis (225 pins), clock pin slew at TT, clock
+insertion and skew at SS, and the share of hold cells.
 
 **RTL freeze.** The RTL is frozen from commit 17f74ea on. The outline that
 53% starting utilization gives is a die of **263.088 x 178.200 um, 46,882.28
@@ -39,35 +39,36 @@ Flat timing across a hierarchy does not apply: the block is one flat
 partition with no hardened sub-blocks, so sign-off's own timing is the flat
 timing.
 
-All figures below come from run 10 (layout of the flow at commit 528ee6e,
-records committed in f3e050e and after) unless the row names another run.
+Figures below come from run 11 where the row names it, and from run 10
+(layout of the flow at commit 528ee6e) where sign-off had not reported the
+item of run 11 when this table was written.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits, 33 tie-rich) | signoff bench, [10](runs/10_routed_signoff.rst) | closed |
+| Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits, 33 tie-rich) | signoff bench, 11 | closed |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 98.0%; 96.7% and 95% | signoff, 10 | closed |
-| Equivalence, RTL match, structure, crossings | pass | pass, with 2,033 gate copies | signoff, 10 | closed |
-| Setup at SS, func | 0 ps | -33.4 ps, 46 enable paths into gate copies | signoff slack, 10 | open |
-| Hold at FF, func | 0 ps | -3.8 ps, 4 endpoints | signoff slack, 10 | open |
-| Shift hold, SS and FF | 0 ps | met (run 08: -184.9 ps) | signoff slack, 10 | closed |
-| Capture hold | 0 ps | -6.0 ps (1 endpoint) at SS, -7.0 ps (35) at FF | signoff slack, 10 | open |
-| Shift and capture setup | 0 ps | met | signoff slack, 10 | closed |
-| Slew, capacitance | Liberty limits | 1,499 pins over 320 ps at SS, the gate copies' SE pins | signoff electrical, 10 | open, flow fixed, not rerun |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass, with 2,033 gate copies | signoff, 11 | closed |
+| Setup at SS, func | 0 ps | -22.4 ps, 31 enable paths into gate copies (run 10: -33.4 ps) | signoff slack, 11 | open |
+| Hold at FF, func | 0 ps | -2.3 ps, 2 endpoints at SRAM write data | signoff slack, 11 | open |
+| Shift hold, SS and FF | 0 ps | met | signoff slack, 11 | closed |
+| Capture hold | 0 ps | -5.9 ps (2 endpoints) at SS, -5.4 ps (9) at FF | signoff slack, 11 | open |
+| Shift and capture setup | 0 ps | met | signoff slack, 11 | closed |
+| Slew, capacitance | Liberty limits | 225 pins over 320 ps at SS (run 10: 1,499), on nets held constant by case analysis | signoff electrical, 11 | open |
 | Clock pin slew at TT | 60 ps | 73.4 ps at 13 of 20,170 pins | signoff clocks, 10 | open |
-| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 357.0 ps, 70.4 ps; TT 285.5 ps, 62.0 ps; FF 249.1 ps, 62.0 ps | `scripts/clock_report.tcl`, extracted, 10 | open at SS |
-| Capture skew between groups | 80 ps | 78.3 ps SS, 68.0 ps TT, 63.3 ps FF | `scripts/clock_report.tcl`, 10 | closed |
-| Routing | no marker, no open or short | 0 markers | signoff routing, 10 | closed |
-| DRC and LVS | deck clean, ports traced | 0 markers beyond the stock rules (98 of 486 windows), LVS pass | signoff drc, lvs, 10 | closed |
+| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 374.0 ps, 84.9 ps; TT 298.5 ps, 73.8 ps; FF 260.5 ps, 71.3 ps | `scripts/clock_report.tcl`, extracted, 11 | open at SS |
+| Capture skew between groups | 80 ps | 81.6 ps SS, 70.9 ps TT, 67.2 ps FF | `scripts/clock_report.tcl`, 11 | open at SS |
+| Routing | no marker, no open or short | 0 markers after detailed routing | flow, 11 | closed |
+| DRC and LVS | deck clean, ports traced | LVS pass (11); DRC 0 markers beyond the stock rules (98 of 486 windows) in run 10 | signoff lvs 11, drc 10 | closed |
 | IR at the workload's power | 2.4% | pass (32.05 mW) | signoff ir, 10 | closed |
 | IR at 1.25 times the workload | 3% per rail | VDD 0.885%, VSS 0.742% | `scripts/ir_check.tcl`, 10 | closed |
-| IR in shift, every scan flop toggling | 3% per rail | VDD 0.170%, VSS 0.156% | `scripts/ir_check.tcl`, 10 | closed |
-| SLVT share | at most 32% of instances | 5.44% | `scripts/vt_share.py`, 10 | closed |
-| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift and shift-capture-shift simulations pass | chain rules, 10 | closed |
-| scan_en timing | 0 ps at every SE and gate pin, SS and FF | setup +1,930.8 ps, hold +117.0 ps worst | `scripts/scan_en_check.tcl`, 10 | closed |
+| IR in shift, every scan flop toggling | 3% per rail | VDD 0.168%, VSS 0.156% | `scripts/ir_check.tcl`, 11 | closed |
+| SLVT share | at most 32% of instances | 5.50% | `scripts/vt_share.py`, 11 | closed |
+| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist passes | chain rules, 11 | closed |
+| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 11 | closed |
 | Abstract against the block | 5 ps | within 5 ps at SS, TT and FF in every mode | `make abstract-check`, 10 | closed |
-| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 10 | closed |
-| Hold cells | below 2% outside the SRAM inputs | 3,972 after the tree (4.68%), 2.75% outside the SRAM inputs; the check fails on one unclassed chain | `scripts/hold_cells.py`, 10 | open |
-| Size | about 74,000 synthesized cells (corrected plan) | 73,615 synthesized; 85,309 standard cells in the final layout beside taps and fill, 3,972 of them hold cells | signoff size, `scripts/vt_share.py`, 10 | closed |
+| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 11 | closed |
+| Hold cells | below 2% outside the SRAM inputs | 3,955 after the tree (4.66%), 2.73% outside the SRAM inputs; 4,331 (5.07%) and 3.10% in the final layout | `scripts/hold_cells.py`, 11 | open |
+| Size | about 74,000 synthesized cells (corrected plan) | 73,615 synthesized; 85,470 standard cells in the final layout beside taps and fill, 4,331 of them hold cells | signoff size, `scripts/hold_cells.py`, 11 | closed |
 
 The sheet planned about 50,000 instances. The specification's size section
 derives the corrected plan of about 74,000 synthesized cells at 12 runs:
