@@ -227,3 +227,23 @@ latest sink at SS over the placement estimate, so the SS insertion misses the
 350 ps target by 7 ps and the 330 ps budget by 27 ps. The stages that took
 more than their budget are the next work. Clock pin slew at TT reached
 73.4 ps at 13 pins against 60 ps, where run 08 had 107.5 ps at 39 pins.
+
+On the routed layout of run 11 with extracted parasitics, the same tree
+stage built again from a clean clone:
+
+======  ===============  =========  ============================
+Corner  Insertion (ps)   Skew (ps)  Capture, between groups (ps)
+======  ===============  =========  ============================
+SS      289.1 to 374.0   84.9       81.6
+TT      224.7 to 298.5   73.8       70.9
+FF      189.3 to 260.5   71.3       67.2
+======  ===============  =========  ============================
+
+The latest sink is again a run-queue entry
+(``u_merge_array.g_run[9].g_entry[4].stored_q[111]``), 17 ps later than in
+run 10 with the same tree stage, so the difference came with the routing of
+the clock nets. The timing ECO stage sizes the driver of every leaf whose
+pin slew at TT passes 52 ps or whose insertion at SS passes 340 ps: on this
+layout 26 pins over 52 ps at TT and 659 pins over 340 ps at SS, 104 leaf
+drivers in all. Its routing did not converge, so the final database of run
+11 does not carry those sizes.

@@ -10,9 +10,9 @@ ring. Clock, reset, test, scan and ring pins sit together near the middle of
 the south edge, at a gap in the south macro row. Port behaviour is defined in
 RONDAVEL-MRG interface, and the delivered views in RONDAVEL-MRG release 1.0.
 
-Figures below that follow the layout are those of run 10 (runs record
-Routed layout with the new tree, layout of the flow at commit 528ee6e),
-unless a row names run 08.
+Figures below that follow the layout are those of run 11 (runs record
+Timing ECO on the routed layout, and the release build), whose views are
+delivered, unless a row names run 10 or run 08.
 
 
 Clock insertion
@@ -21,20 +21,21 @@ Clock insertion
 ``clk`` reaches every flop and macro clock pin through a trunk from the pin,
 four group muxes at the core centre and one tree per quadrant, with one gate
 copy or leaf buffer in front of every flop. Measured from the ``clk`` pin on
-the routed layout of run 10 with extracted parasitics, without OCV derates
+the routed layout of run 11 with extracted parasitics, without OCV derates
 (``scripts/clock_report.tcl``):
 
 ======  ======================  =========  ==========================
 Corner  Insertion, min to max   Skew (ps)  Capture, skew between
         in ps                              groups (ps)
 ======  ======================  =========  ==========================
-SS      286.6 to 357.0          70.4       78.3
-TT      223.5 to 285.5          62.0       68.0
-FF      187.1 to 249.1          62.0       63.3
+SS      289.1 to 374.0          84.9       81.6
+TT      224.7 to 298.5          73.8       70.9
+FF      189.3 to 260.5          71.3       67.2
 ======  ======================  =========  ==========================
 
 The specification's target is 350 ps of insertion and 80 ps of skew, which
-run 10 misses at SS by 7 ps of insertion. Every Liberty abstract carries the
+run 11 misses at SS by 24.0 ps of insertion and 4.9 ps of skew, and its
+capture groups by 1.6 ps. Every Liberty abstract carries the
 block's tree in its ``min_clock_tree_path`` and ``max_clock_tree_path`` and
 in every arc related to a clock, and ``make abstract-check`` holds them
 within 5 ps of the block at SS, TT and FF in every mode.
@@ -54,8 +55,8 @@ count from the mean of that tree in the same way.
 In shift and capture the clock enters on ``clk_shift0`` to ``clk_shift3``
 and passes the same group muxes, through trunks of the same cells as
 ``clk``. The abstracts of the shift and capture modes carry arcs on the shift
-pins. In capture the four groups arrived within 78.3 ps of each other at SS
-in run 10, against about 100 ps in run 08.
+pins. In capture the four groups arrived within 81.6 ps of each other at SS
+in run 11 (78.3 ps in run 10, about 100 ps in run 08).
 
 
 Port timing
