@@ -327,8 +327,9 @@ with 10 ps of margin over its estimated parasitics to cover that gap. The
 top should time the block with its hold uncertainty of 8 ps on ``clk`` and
 with the port minimum of 0 ps from the mean arrival. Extraction used up the
 margin in run 08, where func hold at FF read -9.2 ps on 16 endpoints inside
-the block, so until that is repaired the block has no hold margin to give
-the top.
+the block, and again in run 11 (-2.3 ps on 2 endpoints in func at FF, -5.9
+ps in capture at SS), so until that is repaired the block has no hold margin
+to give the top.
 
 
 Known weaknesses
