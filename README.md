@@ -30,6 +30,12 @@ func setup at SS (-22.4 ps), hold in func and capture (-2.3 to -5.9 ps), slew
 on nets held constant by case analysis (225 pins), clock pin slew at TT, clock
 insertion and skew at SS, and the share of hold cells.
 
+**Release 1.0** is commit e3f12d8, which holds the views of run 11; it is
+not signed off ([release page](doc/release.rst)). `make release` on that
+build (`signoff run --release`) failed on slack, electrical and clocks, the
+items of [signoff/pending](signoff/pending); the release bars allow no open
+item.
+
 **RTL freeze.** The RTL is frozen from commit 17f74ea on. The outline that
 53% starting utilization gives is a die of **263.088 x 178.200 um, 46,882.28
 um2** (core 254.448 x 169.56 um, 4.32 um margin). No RTL change was made
@@ -46,7 +52,7 @@ item of run 11 when this table was written.
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits, 33 tie-rich) | signoff bench, 11 | closed |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 98.0%; 96.7% and 95% | signoff, 10 | closed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | pass in run 11; 100%, 98.0%; 96.7% and 95% in run 10 | signoff coverage and mutants, 11 | closed |
 | Equivalence, RTL match, structure, crossings, gate simulation | pass | pass, with 2,033 gate copies | signoff, 11 | closed |
 | Setup at SS, func | 0 ps | -22.4 ps, 31 enable paths into gate copies (run 10: -33.4 ps) | signoff slack, 11 | open |
 | Hold at FF, func | 0 ps | -2.3 ps, 2 endpoints at SRAM write data | signoff slack, 11 | open |
@@ -54,12 +60,12 @@ item of run 11 when this table was written.
 | Capture hold | 0 ps | -5.9 ps (2 endpoints) at SS, -5.4 ps (9) at FF | signoff slack, 11 | open |
 | Shift and capture setup | 0 ps | met | signoff slack, 11 | closed |
 | Slew, capacitance | Liberty limits | 225 pins over 320 ps at SS (run 10: 1,499), on nets held constant by case analysis | signoff electrical, 11 | open |
-| Clock pin slew at TT | 60 ps | 73.4 ps at 13 of 20,170 pins | signoff clocks, 10 | open |
+| Clock pin slew at TT | 60 ps | 72.0 ps at 10 of 20,170 pins in func, 69.1 ps at 1 pin in shift | signoff clocks, 11 | open |
 | Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 374.0 ps, 84.9 ps; TT 298.5 ps, 73.8 ps; FF 260.5 ps, 71.3 ps | `scripts/clock_report.tcl`, extracted, 11 | open at SS |
 | Capture skew between groups | 80 ps | 81.6 ps SS, 70.9 ps TT, 67.2 ps FF | `scripts/clock_report.tcl`, 11 | open at SS |
 | Routing | no marker, no open or short | 0 markers after detailed routing | flow, 11 | closed |
-| DRC and LVS | deck clean, ports traced | LVS pass (11); DRC 0 markers beyond the stock rules (98 of 486 windows) in run 10 | signoff lvs 11, drc 10 | closed |
-| IR at the workload's power | 2.4% | pass (32.05 mW) | signoff ir, 10 | closed |
+| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 11 | closed |
+| IR at the workload's power | 2.4% | pass | signoff ir, 11 | closed |
 | IR at 1.25 times the workload | 3% per rail | VDD 0.885%, VSS 0.742% | `scripts/ir_check.tcl`, 10 | closed |
 | IR in shift, every scan flop toggling | 3% per rail | VDD 0.168%, VSS 0.156% | `scripts/ir_check.tcl`, 11 | closed |
 | SLVT share | at most 32% of instances | 5.50% | `scripts/vt_share.py`, 11 | closed |
