@@ -18,7 +18,8 @@ a24b996 and later to the commit that holds the views of that build, whose
 changes touch no stage before routing (the timing ECO stage, the choice of
 the routed database for the final stage, documents), and there ``make
 signoff`` and ``make release`` (``signoff run --release``) ran. The release
-commit is the commit that holds those views, named in the README. A build
+commit is e3f12d8, the commit that holds those views. The release run
+failed on the slack, electrical and clocks groups, the open items below. A build
 of every stage from a clean clone of the release commit itself was not made
 in this release, so that it gives the same database was not checked.
 
