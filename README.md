@@ -69,7 +69,7 @@ item of run 11 when this table was written.
 | IR at 1.25 times the workload | 3% per rail | VDD 0.885%, VSS 0.742% | `scripts/ir_check.tcl`, 10 | closed |
 | IR in shift, every scan flop toggling | 3% per rail | VDD 0.168%, VSS 0.156% | `scripts/ir_check.tcl`, 11 | closed |
 | SLVT share | at most 32% of instances | 5.50% | `scripts/vt_share.py`, 11 | closed |
-| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist passes | chain rules, 11 | closed |
+| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist and the shift-capture-shift simulation pass | chain rules, 11 | closed |
 | scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 11 | closed |
 | Abstract against the block | 5 ps | within 5 ps at SS, TT and FF in every mode | `make abstract-check`, 10 | closed |
 | Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 11 | closed |
