@@ -139,6 +139,11 @@ lock check as N/A there, because that build has no locked copy beside it to
 compare; ``signoff lock`` in the working copy gave LOCK PASS (0 of 1 locked
 files missing or changed).
 
+Verdicts, as the two runs printed them::
+
+    make signoff:  SIGNOFF OPEN rondavel_mrg (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+    make release:  SIGNOFF FAIL rondavel_mrg (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults
+
 Sign-off's failing items, as it printed them::
 
     setup/func/SS: -0.022355 ns, u_fetch.read_ptr_q[0]$_SDFF_PN0_/QN to u_fetch.g_flight[0].u_gate.u_cell/ENA; 31 of 44273 endpoints miss, by 0.2785 ns in all
@@ -148,6 +153,8 @@ Sign-off's failing items, as it printed them::
     slew/func/SS: 225 pins over; worst _112620_/B 0.543 ns (at most 0.32)
     slew/func/TT: 168 pins over; worst u_egress.g_wait[3].u_gate.u_cell_leaf27/SE 0.4698 ns (at most 0.32)
     slew/func/FF: 153 pins over; worst u_egress.g_wait[3].u_gate.u_cell_leaf27/SE 0.4728 ns (at most 0.32)
+    clock slew/func/TT: 71.962 ps (at most 60), u_merge_array.g_run[7].g_entry[0].stored_q[1]$_DFF_P_/CLK; 10 of 20170 pins over
+    clock slew/shift/TT: 69.066 ps (at most 60), u_merge_array.credit_run[0]$_DFF_P_/CLK; 1 of 764 pins over
 
 The same figures stand in shift and capture for slew. These agree with the
 ECO stage's own timing of the same database (its "routed input" rows). The

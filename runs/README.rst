@@ -134,6 +134,5 @@ lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
 records per 1,000 cycles, workload with 12-cycle credits 865, tie-rich case 33.
 ``shift_paths_excerpt.txt`` holds the shift-mode timing report before the
 tree. ``signoff.csv`` is written by ``signoff run --record`` in the whole run
-of record 10; the run of record 11 had not finished its record when this
-table was written. ``excerpts/`` holds the worst paths, clock report, congestion
+of record 11. ``excerpts/`` holds the worst paths, clock report, congestion
 summary and hold-cell classes of runs 10 and 11.

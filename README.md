@@ -25,14 +25,15 @@ stage before routing) and ran `make signoff` and `make release` on it. The
 new timing ECO stage reached +10.5 ps setup at SS and met hold in every
 scene but one on extracted parasitics, but its incremental routing did not
 converge, so the final database is the detailed route without it (`ECO=1`
-takes it in). What stays open is listed in [signoff/pending](signoff/pending):
+takes it in). `make signoff` gave SIGNOFF OPEN (25 groups pass; slack, clocks and
+electrical open). What stays open is listed in [signoff/pending](signoff/pending):
 func setup at SS (-22.4 ps), hold in func and capture (-2.3 to -5.9 ps), slew
 on nets held constant by case analysis (225 pins), clock pin slew at TT, clock
 insertion and skew at SS, and the share of hold cells.
 
 **Release 1.0** is commit e3f12d8, which holds the views of run 11; it is
 not signed off ([release page](doc/release.rst)). `make release` on that
-build (`signoff run --release`) failed on slack, electrical and clocks, the
+build (`signoff run --release`) gave SIGNOFF FAIL on slack, electrical and clocks, the
 items of [signoff/pending](signoff/pending); the release bars allow no open
 item.
 
