@@ -104,7 +104,7 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_1_grt.odb $(STAGE_COMMON) flow/detail_r
 # the same gap and the margin kept for flat timing at the chip.
 ECO_MARGINS := SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 CLOCK_SLEW_TARGET_PS=52
 $(BUILD_DIR)/8_2_eco.odb: $(BUILD_DIR)/8_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) \
-    flow/design_setup.tcl flow/eco_timing.tcl flow/eco_timing_modes.tcl
+    flow/design_setup.tcl flow/eco_timing.tcl flow/eco_timing_modes.tcl flow/eco_clock_leaves.tcl flow/spef_drop_nets.py
 	$(ECO_MARGINS) $(OPENROAD) -log $(LOGS_DIR)/8_2_eco.log flow/eco_timing.tcl
 
 # port nets named after their ports again on the routed database

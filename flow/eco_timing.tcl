@@ -27,7 +27,9 @@ proc append_summary {lines} {
   close $file
 }
 
-proc load_timing {database spef} {
+# before_spef, where given, is a command that runs on the database before
+# the parasitics are read and returns the SPEF to read in place of spef.
+proc load_timing {database spef {before_spef ""}} {
   # Scenes of several modes each name their libraries, so the corners are
   # read without define_corners.
   set read_files {}
@@ -39,6 +41,9 @@ proc load_timing {database spef} {
   }
   set_thread_count $::env(THREADS)
   read_db $database
+  if {$before_spef ne ""} {
+    set spef [uplevel #0 $before_spef]
+  }
   foreach corner {slow fast} {
     read_spef -name $corner $spef
   }
@@ -73,6 +78,7 @@ if {$step eq "stage"} {
   run_step extract $input $::env(BUILD_DIR)/8_2_eco_input.spef
   run_step clock TT
   run_step clock SS
+  run_step summary
   run_step repair
   run_step route
   run_step extract $routed $::env(BUILD_DIR)/8_2_eco.spef
@@ -122,12 +128,12 @@ if {$step eq "extract"} {
 # the insertion at SS without derates; the repair scenes give neither. So
 # this step loads one corner's views on the extracted input (ECO_ARGS: TT
 # or SS) and lists the driver of every register clock pin whose slew at TT
-# or whose insertion at SS passes its target, with a larger cell of the same
-# function and Vt. In run 10 the latest sinks at SS sat on the leaves with
-# the slowest pin slew, so one larger leaf driver serves both. Gate copies
-# go to ICGx8DC, buffers to BUFx12f or, from BUFx12f up, one size larger.
-# The repair step makes the swaps, so that legalization and routing treat
-# them like its own resized cells.
+# or whose insertion at SS passes its target. In run 10 the latest sinks at
+# SS sat on the leaves with the slowest pin slew, so one change serves both.
+# A gate copy has its leaf split in two (flow/eco_clock_leaves.tcl); a
+# buffer goes to BUFx12f or, from BUFx12f up, one size larger, of the same
+# Vt. The repair step makes the changes, so that legalization and routing
+# treat them like its own new and resized cells.
 if {$step eq "clock"} {
   set corner $::env(ECO_ARGS)
   foreach file $::env(SLOW_LIBS) {
@@ -194,8 +200,8 @@ if {$step eq "clock"} {
   dict for {name value} $worst {
     set master [get_property [get_cells $name] ref_name]
     set size_to {}
-    if {[regexp {^ICGx\w+_ASAP7_75t_(\w+)$} $master -> vt]} {
-      set size_to ICGx8DC_ASAP7_75t_$vt
+    if {[string match ICG* $master]} {
+      set size_to split
     } elseif {[regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size vt]} {
       set index [lsearch -exact $buffer_sizes $size]
       if {$index >= 0} {
@@ -214,19 +220,84 @@ if {$step eq "clock"} {
     puts $file $line
   }
   close $file
-  append_summary [list [format "clock pins with %s over %.0f ps at %s: %d (largest %.1f ps); leaf drivers to a larger\
-    size: %d; at their largest or of another kind: %d" $property $target $corner $over $largest [llength $lines] \
+  append_summary [list [format "clock pins with %s over %.0f ps at %s: %d (largest %.1f ps); leaf drivers to split\
+    or to a larger size: %d; at their largest or of another kind: %d" $property $target $corner $over $largest [llength $lines] \
     [llength $unsized]] {*}[lmap line $unsized {format "  not resized: %s" $line}]]
+  exit
+}
+
+# Timing of the routed input, for the record
+if {$step eq "summary"} {
+  load_timing $input $::env(BUILD_DIR)/8_2_eco_input.spef
+  append_summary [timing_summary "routed input"]
   exit
 }
 
 # Repair and legalization
 if {$step eq "repair"} {
-  load_timing $input $::env(BUILD_DIR)/8_2_eco_input.spef
+  source $::env(FLOW_DIR)/eco_clock_leaves.tcl
+
+  # Clock changes that the clock step listed, as {name master target}
+  # triples; a gate that both corners listed comes once.
+  proc clock_changes {} {
+    set block [ord::get_db_block]
+    set changes {}
+    set file [open $::clock_sizes]
+    foreach line [split [read $file] \n] {
+      if {[llength $line] == 0} {
+        continue
+      }
+      lassign $line name master target
+      # The database keeps the brackets of generate names escaped.
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        error "clock driver $name is not a $master in the database"
+      }
+      dict set changes [$inst getName] [list $inst $target]
+    }
+    close $file
+    return $changes
+  }
+
+  # A split gate's GCLK net loses half of its flops, so its extracted
+  # parasitics no longer match its pins. It is left out of the SPEF that the
+  # repair reads and gets a placement estimate once it changes. The CLK, ENA
+  # and SE nets gain the new gate's pin alone and keep their extraction: in
+  # a trial on run 11, estimates on those nets took the count of pins over
+  # the slew limit from 225 to 138 before any repair, hiding real misses.
+  proc drop_split_nets {} {
+    set nets {}
+    dict for {name change} [clock_changes] {
+      lassign $change inst target
+      if {$target eq "split"} {
+        foreach pin {GCLK} {
+          set net [[$inst findITerm $pin] getNet]
+          if {$net ne "NULL" && [$net getName] ni $nets} {
+            lappend nets [$net getName]
+          }
+        }
+      }
+    }
+    set list_file $::env(BUILD_DIR)/8_2_eco_split_nets.txt
+    set file [open $list_file w]
+    puts $file [join $nets \n]
+    close $file
+    set spef $::env(BUILD_DIR)/8_2_eco_repair.spef
+    if {[llength $nets]} {
+      exec python3 $::env(FLOW_DIR)/spef_drop_nets.py $::env(BUILD_DIR)/8_2_eco_input.spef $list_file $spef >@ stdout
+    } else {
+      file copy -force $::env(BUILD_DIR)/8_2_eco_input.spef $spef
+    }
+    return $spef
+  }
+
+  load_timing $input $::env(BUILD_DIR)/8_2_eco_input.spef drop_split_nets
   source $::env(FLOW_DIR)/design_setup.tcl
   prepare_global_route
   set block [ord::get_db_block]
-  append_summary [timing_summary "routed input"]
 
   # A net keeps its wires only if its pins, their cells and their places
   # are all as they were.
@@ -243,9 +314,10 @@ if {$step eq "repair"} {
     return [lsort $pins]
   }
 
+  # Cells as they came: master and place
   set masters {}
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   set signatures {}
   foreach net [$block getNets] {
@@ -261,34 +333,69 @@ if {$step eq "repair"} {
   est::set_parasitics_src placement
   global_route -start_incremental
 
-  # Leaf drivers that the clock step listed
-  set file [open $clock_sizes]
+  # Clock changes: leaves split, buffers sized
+  set splits 0
   set clock_resized 0
-  foreach line [split [read $file] \n] {
-    if {[llength $line] == 0} {
-      continue
+  dict for {name change} [clock_changes] {
+    lassign $change inst target
+    if {$target eq "split"} {
+      if {[eco_split_leaf $inst] ne ""} {
+        incr splits
+      }
+    } else {
+      # The timer follows a master swap in the database.
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      incr clock_resized
     }
-    lassign $line name master target
-    # The database keeps the brackets of generate names escaped.
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $target} {
-      continue
-    }
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-      error "clock driver $name is not a $master in the database"
-    }
-    # The timer follows a master swap in the database.
-    $inst swapMaster [[ord::get_db] findMaster $target]
-    incr clock_resized
   }
-  close $file
-  append_summary [timing_summary "after $clock_resized clock sizes"]
+  append_summary [timing_summary "after $splits splits, $clock_resized sizes"]
 
+  # The test enables are held constant by case analysis in every mode, and
+  # repair_design leaves a constant net alone: in run 11 the test_mode net
+  # and the buffered scan_en nets kept up to 543 ps of slew at SS. Both
+  # ports are freed for the electrical repair and held again after it,
+  # as each mode's SDC holds them.
+  proc each_mode {body} {
+    foreach mode [dict keys $::timing_modes] {
+      sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+      uplevel 1 [list set mode $mode]
+      uplevel 1 $body
+    }
+    sta::set_cmd_scene [sta::find_scene func_slow]
+  }
+  set test_ports [get_ports {test_mode scan_en}]
+  each_mode {
+    # In shift, the scan_en port is free already and the scan flops' SE pins
+    # are held (flow/eco_timing_modes.tcl).
+    if {$mode eq "shift"} {
+      unset_case_analysis [get_ports test_mode]
+      unset_case_analysis $::shift_se_pins
+    } else {
+      unset_case_analysis $test_ports
+    }
+  }
   repair_design
+  each_mode {
+    set file [open [dict get $::timing_modes $mode]]
+    set held 0
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(test_mode|scan_en)\]\s*$} $line -> value port]} {
+        if {$mode ne "shift" || $port ne "scan_en"} {
+          set_case_analysis $value [get_ports $port]
+        }
+        incr held
+      }
+    }
+    close $file
+    if {$held != 2} {
+      error "[dict get $::timing_modes $mode] holds $held of test_mode and scan_en, not both"
+    }
+    if {$mode eq "shift"} {
+      set_case_analysis 1 $::shift_se_pins
+    }
+  }
   append_summary [timing_summary "after repair_design"]
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/8_2_eco_electrical.txt
   # Setup is repaired by sizing, Vt swaps and pin swaps only. On this
   # routed database the buffer moves ask the global router for a net's
   # route and stop the stage (GRT-0703), and buffer removal crashed in
@@ -325,8 +432,31 @@ if {$step eq "repair"} {
       break
     }
   }
+  # The resizer leaves a few endpoints in every round (RSZ-0064); in run 11
+  # one capture path from scan_in[0] kept -7.8 ps at SS. Each endpoint that
+  # still misses hold and has ample setup slack in every scene gets a delay
+  # cell at its own pin.
+  set mend_cell [expr {[info exists ::env(HOLD_MEND_CELL)] ? $::env(HOLD_MEND_CELL) : "HB1xp67_ASAP7_75t_R"}]
+  set mend_setup [expr {[info exists ::env(HOLD_MEND_SETUP_PS)] ? $::env(HOLD_MEND_SETUP_PS) : 150.0}]
+  set mended 0
+  set mended_pins {}
+  foreach scene [get_scenes *] {
+    foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max 0.0 -group_path_count 100 \
+        -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set pin_name [get_full_name $pin]
+      if {[get_property $pin is_port] || $pin_name in $mended_pins || [get_property $pin slack_max] < $mend_setup} {
+        continue
+      }
+      lappend mended_pins $pin_name
+      incr mended
+      puts "hold mend at $pin_name"
+      insert_buffer -buffer_cell $mend_cell -load_pins $pin -buffer_name eco_hold_mend_$mended \
+        -net_name eco_hold_mend_net_$mended
+    }
+  }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  append_summary [timing_summary "after hold repair"]
+  append_summary [timing_summary "after hold repair, $mended endpoints mended"]
 
   # Hold repair keeps the setup slack of every scene, so this runs only if
   # setup was left failing before it.
@@ -344,8 +474,11 @@ if {$step eq "repair"} {
     if {![dict exists $masters $name]} {
       continue
     }
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lassign [dict get $masters $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
       incr resized
+    } elseif {$location ne [$inst getLocation]} {
+      # a split gate, placed at the median of its half
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

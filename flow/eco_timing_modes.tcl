@@ -84,7 +84,8 @@ rename sta::find_clock_in_command_mode sta::find_clock
 # free scan_en creates are not shift paths, so they are dropped.
 sta::set_cmd_scene [sta::find_scene shift_slow]
 unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+set shift_se_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $shift_se_pins
 set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
