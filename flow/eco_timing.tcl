@@ -375,6 +375,53 @@ if {$step eq "repair"} {
     }
   }
   repair_design
+  # repair_design buffers by its own wire estimate, which passes the long
+  # test-enable nets that extraction finds slow: on run 11, 61 SE pins of
+  # gate copies kept up to 427 ps after it. Every net that still has loads
+  # over the slew limit gets one more buffer, at the median of those loads,
+  # which takes them over.
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::redirectStringEnd]
+  set slew_loads {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $slew_loads $net] || $pin_name ni [dict get $slew_loads $net]} {
+      dict lappend slew_loads $net $pin_name
+    }
+  }
+  set slew_buffer [expr {[info exists ::env(ECO_SLEW_BUFFER)] ? $::env(ECO_SLEW_BUFFER) : "BUFx12f_ASAP7_75t_R"}]
+  set slew_buffers 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net pin_names} $slew_loads {
+    set xs {}
+    set ys {}
+    foreach pin_name $pin_names {
+      set inst_name [file dirname $pin_name]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      lassign [eco_inst_centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set location [list [expr {[lindex $xs [expr {[llength $xs] / 2}]] / double($dbu)}] \
+      [expr {[lindex $ys [expr {[llength $ys] / 2}]] / double($dbu)}]]
+    incr slew_buffers
+    insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pin_names] -location $location \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  }
+  puts "slew buffers inserted: $slew_buffers"
   each_mode {
     set file [open [dict get $::timing_modes $mode]]
     set held 0
@@ -394,7 +441,7 @@ if {$step eq "repair"} {
       set_case_analysis 1 $::shift_se_pins
     }
   }
-  append_summary [timing_summary "after repair_design"]
+  append_summary [timing_summary "after repair_design, $slew_buffers slew buffers"]
   report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/8_2_eco_electrical.txt
   # Setup is repaired by sizing, Vt swaps and pin swaps only. On this
   # routed database the buffer moves ask the global router for a net's
@@ -433,11 +480,11 @@ if {$step eq "repair"} {
     }
   }
   # The resizer leaves a few endpoints in every round (RSZ-0064); in run 11
-  # one capture path from scan_in[0] kept -7.8 ps at SS. Each endpoint that
-  # still misses hold and has ample setup slack in every scene gets a delay
-  # cell at its own pin.
+  # one capture path from scan_in[0] kept -7.8 ps at SS, with 130 ps of
+  # setup slack. Each endpoint that still misses hold and has 100 ps of
+  # setup slack or more in every scene gets a delay cell at its own pin.
   set mend_cell [expr {[info exists ::env(HOLD_MEND_CELL)] ? $::env(HOLD_MEND_CELL) : "HB1xp67_ASAP7_75t_R"}]
-  set mend_setup [expr {[info exists ::env(HOLD_MEND_SETUP_PS)] ? $::env(HOLD_MEND_SETUP_PS) : 150.0}]
+  set mend_setup [expr {[info exists ::env(HOLD_MEND_SETUP_PS)] ? $::env(HOLD_MEND_SETUP_PS) : 100.0}]
   set mended 0
   set mended_pins {}
   foreach scene [get_scenes *] {
