@@ -15,7 +15,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift capture
 CLOCK_REPORTS := $(foreach mode,$(VIEW_MODES),$(addprefix clock-report-$(mode)-,$(VIEW_CORNERS)))
 
-.PHONY: synth floorplan pdn gpl place scan tree cts grt route eco final gds views scan-sim ci-flow clean-flow test model \
+.PHONY: synth floorplan pdn gpl place scan tree cts grt route eco eco-repair final gds views scan-sim ci-flow clean-flow test model \
   four-state key-row-check signoff signoff-run vt-share floorplan-rules chain-rules scan-sim-final ir-check scan-en-check \
   $(CLOCK_REPORTS) hold-cells release layout-image
 .DELETE_ON_ERROR:
@@ -31,6 +31,7 @@ cts: $(BUILD_DIR)/7_cts.odb
 grt: $(BUILD_DIR)/8_1_grt.odb
 route: $(BUILD_DIR)/8_route.odb
 eco: $(BUILD_DIR)/8_2_eco.odb
+eco-repair: $(BUILD_DIR)/8_2_eco_placed.odb
 final: $(BUILD_DIR)/9_final.odb
 gds: $(BUILD_DIR)/9_final.gds
 views: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib)) \
@@ -96,23 +97,30 @@ $(BUILD_DIR)/8_1_grt.odb: $(BUILD_DIR)/7_cts.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPT
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_1_grt.odb $(STAGE_COMMON) flow/detail_route.tcl
 	$(OPENROAD) -log $(LOGS_DIR)/8_2_route.log flow/detail_route.tcl
 
-# timing ECO on the routed database with extracted parasitics: clock leaf
-# drivers sized for the TT pin slew, setup by sizing, hold in every mode at
-# SS and FF, then incremental routing and a check on a new extraction.
+# timing ECO on the routed database with extracted parasitics: late or slow
+# clock leaves split, the electrical repair with the test enables freed,
+# setup by sizing, hold in every mode at SS and FF, then incremental routing
+# and a check on a new extraction. Two targets, so that the routing can be
+# taken again without the repair.
 # The margins stand here rather than in flow/settings.mk, which every stage
 # reads. Setup: the gap between the ECO's extraction and sign-off's; hold:
 # the same gap and the margin kept for flat timing at the chip.
 ECO_MARGINS := SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 CLOCK_SLEW_TARGET_PS=52
-$(BUILD_DIR)/8_2_eco.odb: $(BUILD_DIR)/8_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) \
-    flow/design_setup.tcl flow/eco_timing.tcl flow/eco_timing_modes.tcl flow/eco_clock_leaves.tcl flow/spef_drop_nets.py
+$(BUILD_DIR)/8_2_eco_placed.odb: $(BUILD_DIR)/8_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) \
+    flow/design_setup.tcl flow/eco_common.tcl flow/eco_timing.tcl flow/eco_timing_modes.tcl flow/eco_clock_leaves.tcl \
+    flow/spef_drop_nets.py
 	$(ECO_MARGINS) $(OPENROAD) -log $(LOGS_DIR)/8_2_eco.log flow/eco_timing.tcl
 
+# the repaired database routed again from its global route, extracted and
+# timed
+$(BUILD_DIR)/8_2_eco.odb: $(BUILD_DIR)/8_2_eco_placed.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) \
+    flow/eco_common.tcl flow/eco_route.tcl flow/eco_timing_modes.tcl
+	$(ECO_MARGINS) $(OPENROAD) -log $(LOGS_DIR)/8_2_eco_stage_route.log flow/eco_route.tcl
+
 # port nets named after their ports again on the routed database
-# ECO=1 takes the timing ECO's result into the final database. Its
-# incremental routing left markers on the full-size layout of run 11
-# (runs/11_timing_eco.rst), so the chain reads the detailed route unless
-# ECO=1 is given.
-ECO ?= 0
+# The final database reads the timing ECO's result; ECO=0 takes the
+# detailed route without it, for a look at what the ECO changed.
+ECO ?= 1
 PORT_NETS_INPUT := $(BUILD_DIR)/$(if $(filter 1,$(ECO)),8_2_eco.odb,8_route.odb)
 $(BUILD_DIR)/8_4_port_nets.odb: $(PORT_NETS_INPUT) flow/eco_port_nets.tcl
 	PORT_NETS_INPUT=$(PORT_NETS_INPUT) $(OPENROAD) -log $(LOGS_DIR)/8_4_port_nets.log flow/eco_port_nets.tcl

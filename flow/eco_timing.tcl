@@ -1,19 +1,8 @@
-# Timing ECO on the routed database, on extracted parasitics in every mode
-#
-# The stage runs each step in an openroad process of its own, and this
-# process only starts them in turn (ECO_STEP unset). extract_parasitics
-# rewrites the wires of the block it reads (it orders the path of every
-# net), and detailed routing of such a block found 1.5 million violations
-# in its first pass, so extraction never runs on the block that is routed.
-# Separate steps also keep the timing scenes out of the router's memory.
+# Timing ECO on the routed database, on extracted parasitics in every mode:
+# the repair, which writes 8_2_eco_placed.odb. flow/eco_route.tcl routes it.
+# Steps and shared procedures: flow/eco_common.tcl.
 set eco_script [file normalize [info script]]
-set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
-set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(BUILD_DIR)/8_route.odb"}]
-set summary_file $::env(REPORTS_DIR)/8_2_eco_timing.txt
-set placed $::env(BUILD_DIR)/8_2_eco_placed.odb
-set routed $::env(BUILD_DIR)/8_2_eco_routed.odb
-set drc_report $::env(REPORTS_DIR)/8_2_eco_drc.rpt
-set clock_sizes $::env(BUILD_DIR)/8_2_eco_clock_sizes.txt
+source [file join [file dirname $eco_script] eco_common.tcl]
 # Clock pin slew that sends a leaf driver to a larger size, at TT, in ps.
 # Sign-off bars 60 ps at TT; the issue's target for the leaves is about 50.
 set clock_slew_target [expr {[info exists ::env(CLOCK_SLEW_TARGET_PS)] ? $::env(CLOCK_SLEW_TARGET_PS) : 52.0}]
@@ -21,56 +10,10 @@ set clock_slew_target [expr {[info exists ::env(CLOCK_SLEW_TARGET_PS)] ? $::env(
 # against the project's 350 ps
 set clock_latency_target [expr {[info exists ::env(CLOCK_LATENCY_TARGET_PS)] ? $::env(CLOCK_LATENCY_TARGET_PS) : 340.0}]
 
-proc append_summary {lines} {
-  set file [open $::summary_file a]
-  puts $file [join $lines \n]
-  close $file
-}
-
-# before_spef, where given, is a command that runs on the database before
-# the parasitics are read and returns the SPEF to read in place of spef.
-proc load_timing {database spef {before_spef ""}} {
-  # Scenes of several modes each name their libraries, so the corners are
-  # read without define_corners.
-  set read_files {}
-  foreach file [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
-    if {$file ni $read_files} {
-      read_liberty $file
-      lappend read_files $file
-    }
-  }
-  set_thread_count $::env(THREADS)
-  read_db $database
-  if {$before_spef ne ""} {
-    set spef [uplevel #0 $before_spef]
-  }
-  foreach corner {slow fast} {
-    read_spef -name $corner $spef
-  }
-  uplevel #0 [list source $::env(FLOW_DIR)/eco_timing_modes.tcl]
-}
-
-proc prepare_global_route {} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
-  set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
-  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
-}
-
 # Stage
 if {$step eq "stage"} {
-  set started [clock seconds]
-  proc run_step {name args} {
-    set ::env(ECO_STEP) $name
-    set ::env(ECO_ARGS) $args
-    set suffix [expr {$name eq "extract" ? "_[file rootname [file tail [lindex $args 1]]]" : \
-      ($name eq "clock" ? "_$args" : "")}]
-    set log $::env(LOGS_DIR)/8_2_eco_$name$suffix.log
-    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $log $::eco_script >@ stdout 2>@ stderr
-    unset ::env(ECO_STEP) ::env(ECO_ARGS)
-  }
-  file delete -force $summary_file $drc_report $::env(BUILD_DIR)/8_2_eco.odb $::env(BUILD_DIR)/8_2_eco_violations.odb
+  file delete -force $summary_file $drc_report $placed $::env(BUILD_DIR)/8_2_eco.odb \
+    $::env(BUILD_DIR)/8_2_eco_violations.odb
   append_summary [list "Timing ECO of $input on extracted parasitics, hold margin $::env(HOLD_MARGIN_PS) ps" "" \
     [format "%-24s %-8s %-3s %9s %11s %6s %9s %11s %6s" stage mode "" "setup WNS" "setup TNS" fail \
       "hold WNS" "hold TNS" fail]]
@@ -80,46 +23,6 @@ if {$step eq "stage"} {
   run_step clock SS
   run_step summary
   run_step repair
-  run_step route
-  run_step extract $routed $::env(BUILD_DIR)/8_2_eco.spef
-  run_step check
-
-  set violations 0
-  set report [open $drc_report]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $report
-  append_summary [list "routing violations left: $violations" \
-    [format "run time: %.1f min" [expr {([clock seconds] - $started) / 60.0}]]]
-  # A routed result with violations is kept under another name for a look.
-  if {$violations} {
-    file rename -force $routed $::env(BUILD_DIR)/8_2_eco_violations.odb
-    error "$violations routing violations left after the timing ECO (8_2_eco_drc.rpt, 8_2_eco_violations.odb)"
-  }
-  file rename -force $routed $::env(BUILD_DIR)/8_2_eco.odb
-  exit
-}
-
-# Extraction of one database to one SPEF
-if {$step eq "extract"} {
-  lassign $::env(ECO_ARGS) database spef
-  read_db $database
-  # Neither the extraction rules nor the technology LEF give the cuts a
-  # resistance, so they take the platform's figures (kohm in setRC.tcl).
-  set tech [ord::get_db_tech]
-  set rc_file [open $::env(SETRC_TCL)]
-  foreach line [split [read $rc_file] \n] {
-    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
-      [$tech findLayer $cut] setResistance [expr {$kohm * 1000.0}]
-    }
-  }
-  close $rc_file
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
   exit
 }
 
@@ -557,121 +460,6 @@ if {$step eq "repair"} {
   append_summary [list "cells: [dict size $masters] in, $added added, $resized resized;\
     wires destroyed on $destroyed changed nets"]
   write_db $placed
-  exit
-}
-
-# Detailed routing
-if {$step eq "route"} {
-  set single_corner 1
-  source $::env(FLOW_DIR)/libraries.tcl
-  read_db $placed
-  prepare_global_route
-  set block [ord::get_db_block]
-
-  # The router can stop with DRT-1231 on a pin of a net that the ECO did
-  # not touch, whose access the new cells took away. That net loses its
-  # wires too, and the router runs again.
-  proc route_detail {} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $::drc_report \
-        -or_seed 1 -drc_report_iter_step 5 -verbose 1} message]
-      set output [utl::teeStringEnd]
-      if {!$failed} {
-        return
-      }
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-      if {![llength $pins] || $attempt == 4} {
-        error "detailed routing failed: $message"
-      }
-      foreach {match pin} $pins {
-        set net NULL
-        if {[regexp {^PIN/(.+)$} $pin -> port]} {
-          set net [[$block findBTerm $port] getNet]
-        } elseif {[regexp {^(.+)/([^/]+)$} $pin -> inst_name term]} {
-          set inst [$block findInst $inst_name]
-          if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $inst_name]]
-          }
-          if {$inst ne "NULL"} {
-            set net [[$inst findITerm $term] getNet]
-          }
-        }
-        if {$net eq "NULL"} {
-          error "pin $pin of DRT-1231 is not in the database"
-        }
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        puts "DRT-1231 at $pin: wires of [$net getName] destroyed"
-      }
-    }
-  }
-
-  # Signal nets in the router's report
-  proc marked_nets {} {
-    set block [ord::get_db_block]
-    set nets {}
-    set report [open $::drc_report]
-    while {[gets $report line] >= 0} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-          lappend nets $net
-        }
-      }
-    }
-    close $report
-    return $nets
-  }
-
-  route_detail
-
-  # The router settles on markers between new and old wires that it does
-  # not rip up by itself, so the nets at each marker are routed again.
-  for {set round 1} {$round <= 2} {incr round} {
-    set nets [marked_nets]
-    if {![llength $nets]} {
-      break
-    }
-    puts "rerouting [llength $nets] nets at routing markers, round $round"
-    global_route -start_incremental
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    route_detail
-  }
-
-  # Antennas left by the router
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas -ratio_margin 20
-    route_detail
-    incr rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/8_2_eco_antennas.txt
-  global_connect
-  write_db $routed
-  exit
-}
-
-# Timing of the routed result
-if {$step eq "check"} {
-  load_timing $routed $::env(BUILD_DIR)/8_2_eco.spef
-  append_summary [timing_summary "routed and extracted"]
-  append_summary [list "cells in the routed result: [llength [[ord::get_db_block] getInsts]]"]
-  set paths $::env(REPORTS_DIR)/8_2_eco_paths.txt
-  report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} -digits 1 > $paths
-  foreach scene [get_scenes *] {
-    report_checks -path_delay min -scenes $scene -fields {slew cap fanout} -digits 1 >> $paths
-  }
   exit
 }
 
