@@ -97,15 +97,18 @@ $(BUILD_DIR)/8_1_grt.odb: $(BUILD_DIR)/7_cts.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPT
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_1_grt.odb $(STAGE_COMMON) flow/detail_route.tcl
 	$(OPENROAD) -log $(LOGS_DIR)/8_2_route.log flow/detail_route.tcl
 
-# timing ECO on the routed database with extracted parasitics: late or slow
-# clock leaves split, the electrical repair with the test enables freed,
+# timing ECO on the routed database with extracted parasitics: slow clock
+# leaf buffers sized, the electrical repair with the test enables freed,
 # setup by sizing, hold in every mode at SS and FF, then incremental routing
 # and a check on a new extraction. Two targets, so that the routing can be
 # taken again without the repair.
 # The margins stand here rather than in flow/settings.mk, which every stage
 # reads. Setup: the gap between the ECO's extraction and sign-off's; hold:
 # the same gap and the margin kept for flat timing at the chip.
-ECO_MARGINS := SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 CLOCK_SLEW_TARGET_PS=52
+# LEAF_SPLITS=1 splits the late or slow gate copies' leaves (off: see the
+# clock step in flow/eco_timing.tcl).
+LEAF_SPLITS ?= 0
+ECO_MARGINS := SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5 CLOCK_SLEW_TARGET_PS=52 LEAF_SPLITS=$(LEAF_SPLITS)
 $(BUILD_DIR)/8_2_eco_placed.odb: $(BUILD_DIR)/8_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) \
     flow/design_setup.tcl flow/eco_common.tcl flow/eco_timing.tcl flow/eco_timing_modes.tcl flow/eco_clock_leaves.tcl \
     flow/spef_drop_nets.py

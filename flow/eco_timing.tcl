@@ -104,7 +104,15 @@ if {$step eq "clock"} {
     set master [get_property [get_cells $name] ref_name]
     set size_to {}
     if {[string match ICG* $master]} {
-      set size_to split
+      # Leaf splits are off by default (LEAF_SPLITS=0). In run 12 the
+      # 102 splits put a second gate on every listed gate's CLK net: the
+      # leaf buffers went from 16 to 32 loads (clkbuf_leaf_6_clk_group1:
+      # 38.8 to 103.5 fF at SS) and, once routed, the split leaves' flops
+      # came 52 to 59 ps later (func FF hold -50.3 ps on 109 endpoints),
+      # since the repair had kept those CLK nets' old extraction.
+      if {$::env(LEAF_SPLITS)} {
+        set size_to split
+      }
     } elseif {[regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size vt]} {
       set index [lsearch -exact $buffer_sizes $size]
       if {$index >= 0} {
