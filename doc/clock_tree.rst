@@ -247,3 +247,53 @@ pin slew at TT passes 52 ps or whose insertion at SS passes 340 ps: on this
 layout 26 pins over 52 ps at TT and 659 pins over 340 ps at SS, 104 leaf
 drivers in all. Its routing did not converge, so the final database of run
 11 does not carry those sizes.
+
+The latest path of run 11 at SS, read stage by stage from the extracted
+layout (``report_checks -format full_clock_expanded`` without derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Arrival (ps)
+     - Against the budget
+   * - ``clk`` pin, pin buffer and trunk to the group 1 mux
+     - 73.2
+     - 55 budgeted to the mux input
+   * - group mux, group root, first branch level
+     - 190.1
+     - the mux drives 42.6 ps of slew into the root
+   * - second branch level, ``clkbuf_2_1_0_clk_group1``: ten loads, 62 fF and
+       225 um of wire, 38.9 ps of wire and 129.6 ps of slew to its farthest
+       load, a ``BUFx4f`` balancing buffer
+     - 286.5
+     - the balancing buffer was placed where the placement estimate had
+       this branch early
+   * - leaf cluster ``BUFx12f``, 16 gate copies
+     - 322.7
+     -
+   * - gate copy ``ICGx5`` with eight flops over 31 x 21 um: 38.2 ps in the
+       gate, 13.1 ps of wire
+     - 374.0
+     - 55 budgeted, within 24 um
+
+Two stages went over: the branch net that spans the quadrant with a
+balancing buffer at its far end, and the gate copy whose leaf spreads
+beyond the budget's 24 um. ``flow/clock_leaves.py`` allows a leaf of fewer
+flops to spread further (a load of 16 flops within 24 um, counting 4 um of
+wire a flop), and the routed wire of such a leaf came out slower than that
+count. Larger gates are no way out on the routed layout: ``ICGx5`` is the
+largest ICG whose pins lie on M1 apart from CLK, and the ``ICGx*DC`` cells
+that run 11's ECO swapped in carry four M2 pin shapes, next to which its
+routing did not converge.
+
+Run 12 tried splitting such a leaf in the timing ECO
+(``flow/eco_clock_leaves.tcl``): a copy of the gate, on the same CLK, ENA
+and SE nets, took the flops on one side of the leaf's longer extent. 102
+gates were split. That doubled the loads of the leaf buffers above them
+(``clkbuf_leaf_6_clk_group1``: 16 to 32 gates, 38.8 to 103.5 fF at SS), and
+once routed the split leaves' flops came 52 to 59 ps later, not earlier. So
+the ECO no longer splits leaves by default (``LEAF_SPLITS=0``). Both causes
+go back to the tree stage: leaves sized by their routed extent rather than
+by a count of flops, and a branch buffer placed by the routed length of its
+net. That needs a new tree build, which run 12 did not make.

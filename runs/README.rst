@@ -128,6 +128,15 @@ the stage was not reached.
      - 0
      - 0 router markers
      - \-
+   * - `Timing ECO with leaf splits, every net routed again <12_eco_leaf_splits.rst>`_, clean clone
+     - f1253ab to route and first ECO, f2ddd83 second ECO
+     - detailed route (as run 11), first ECO with 102 leaf splits (routed clean, hold -50.3 at FF), second ECO without splits routed clean; final database, views and sign-off below in the record
+     - -17.1
+     - -116
+     - +1.0 (capture), +2.4 (func)
+     - 0
+     - 0 router markers
+     - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
