@@ -31,6 +31,15 @@ func setup at SS (-22.4 ps), hold in func and capture (-2.3 to -5.9 ps), slew
 on nets held constant by case analysis (225 pins), clock pin slew at TT, clock
 insertion and skew at SS, and the share of hold cells.
 
+Run 12 ([record 12](runs/12_eco_leaf_splits.rst)) rebuilt the flow from a
+clean clone (commit f1253ab, the same figures as run 11 to detailed routing)
+and ran the timing ECO with every signal net routed again from its global
+route. Without the leaf splits (commit f2ddd83) the ECO's result routed
+clean and, on its own extraction, meets hold in every mode at SS and FF
+(worst +1.0 ps, capture at FF), leaves 3 pins over the slew limit, and
+misses setup at SS by 17.1 ps on 18 endpoints. The table below stays on run
+11 until sign-off of run 12's final database is recorded.
+
 **Release 1.0** is commit e3f12d8, which holds the views of run 11; it is
 not signed off ([release page](doc/release.rst)). `make release` on that
 build (`signoff run --release`) gave SIGNOFF FAIL on slack, electrical and clocks, the
