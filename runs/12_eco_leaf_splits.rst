@@ -218,3 +218,69 @@ sign-off's on the same wires; routing every net again moves each wire, and
 that gap was 27 ps here. A second round of the ECO on this routed database
 (repair on its own extraction, then routing again) is the next step; it was
 not run in run 12.
+
+Sign-off of the final database
+------------------------------
+
+``make -j3 gds views`` wrote the final database from the second ECO's
+result, the GDS and the views; the LEF and the nine Liberty abstracts were
+committed as the flow built them (commit e783cef), and the build was taken
+forward to that commit. ``make -j3 signoff`` and ``make release`` then ran
+side by side in the build of the clean clone. ``signoff run`` reports the
+lock check as N/A there, because that build has no locked copy beside it to
+compare; ``signoff lock`` in the working copy gave LOCK PASS (0 of 1 locked
+files missing or changed).
+
+Verdict of ``make signoff``, as printed::
+
+    SIGNOFF OPEN rondavel_mrg (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+Sign-off's failing items (``excerpts/12_worst_paths.txt``)::
+
+    setup/func/SS: -0.017063 ns, u_merge_array.pick_head1_q[15]$_DFF_P_/QN to u_merge_array.pick_head1_q[3]$_DFF_P_/D; 18 of 44273 endpoints miss, by 0.1161 ns in all
+    slew/func/SS: 3 pins over; worst u_merge_array.g_run[9].g_entry[4].u_gate.u_cell_leaf1/SE 0.3204 ns (at most 0.32)
+    clock slew/func/TT: 70.021 ps (at most 60), u_merge_array.g_run[7].g_entry[0].stored_q[1]$_DFF_P_/CLK; 9 of 20170 pins over
+    clock slew/shift/TT: 62.337 ps (at most 60), u_merge_array.credit_run[0]$_DFF_P_/CLK; 1 of 764 pins over
+
+The slew items stand the same in shift and capture, and the func clock slew
+item in capture. Every hold item passes, in func, shift and capture at SS
+and FF: the ECO's hold repair held through the new routing. Sign-off's setup
+figure equals the ECO's own check of the routed result (-17.1 ps, 18
+endpoints).
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report, func, extracted
+     - SS 286.5 to 372.0 ps, skew 85.6 ps (fail); TT 224.0 to 297.4 ps,
+       73.4 ps; FF 189.0 to 259.5 ps, 70.5 ps
+   * - clock report, capture, skew between groups
+     - 88.5 ps at SS (fail, 80 ps), 73.5 ps at TT, 68.2 ps at FF
+   * - SLVT share
+     - 5.56% (pass)
+   * - floorplan and chain rules
+     - 30 of 30 each (pass)
+   * - shift simulation of the final netlist
+     - 20,158 flop states, no mismatch
+   * - IR at 1.25 times the workload
+     - VDD 0.875%, VSS 0.741% (pass)
+   * - IR in shift
+     - VDD 0.168%, VSS 0.156% (pass)
+   * - scan_en timing and the shift-capture-shift simulation
+     - pass in shift and capture at SS and FF; no mismatch
+   * - four-state and key-bank row check
+     - pass
+   * - hold cells
+     - pass as a report; 3,955 after the tree (4.66%, 2.73% outside the
+       SRAM inputs), 4,374 in the final layout (5.11%, 3.15%)
+
+The capture skew between groups grew from 81.6 to 88.5 ps at SS: group 1's
+tree (``clk_shift1``) carries the latest sink, and the ECO's routing of the
+clock nets moved its earliest sinks 1 to 8 ps earlier. Excerpts:
+``excerpts/12_clock_report.txt``, ``12_congestion.txt`` (global route, the
+same as run 11), ``12_hold_cells.txt`` and ``12_worst_paths.txt``.

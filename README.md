@@ -11,40 +11,29 @@ block in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout at 12 runs](doc/images/routed_12_runs.png)
 
-The picture is the routed database of run 11 (the detailed route that the
-final database reads), drawn by `make layout-image` in the build of that run,
-flow at commit a24b996: key banks in two rows of facing pairs, value banks at
-the east end, logic in the band between; supply nets hidden.
+The picture is the routed database of run 12 (the timing ECO's result, which
+the final database reads), drawn by `make layout-image` in the build of that
+run, flow at commit f2ddd83: key banks in two rows of facing pairs, value
+banks at the east end, logic in the band between; supply nets hidden.
 
 ## Status
 
-The design is **not signed off**. Run 11 ([record 11](runs/11_timing_eco.rst))
-rebuilt the whole flow from a clean clone (flow of commit bb420df to detailed
-routing; the final stage, GDS and views at commit a24b996, which touches no
-stage before routing) and ran `make signoff` and `make release` on it. The
-new timing ECO stage reached +10.5 ps setup at SS and met hold in every
-scene but one on extracted parasitics, but its incremental routing did not
-converge, so the final database is the detailed route without it (`ECO=1`
-takes it in). `make signoff` gave SIGNOFF OPEN (25 groups pass; slack, clocks and
-electrical open). What stays open is listed in [signoff/pending](signoff/pending):
-func setup at SS (-22.4 ps), hold in func and capture (-2.3 to -5.9 ps), slew
-on nets held constant by case analysis (225 pins), clock pin slew at TT, clock
-insertion and skew at SS, and the share of hold cells.
+The design is **not signed off**. Run 12 ([record 12](runs/12_eco_leaf_splits.rst))
+rebuilt the whole flow from a clean clone (commit f1253ab, the same figures
+as run 11 to detailed routing), ran the timing ECO without leaf splits
+(commit f2ddd83) with every signal net routed again from its global route,
+took its result to the final database, GDS and views (committed at e783cef),
+and ran `make signoff` and `make release` there. `make signoff` gave
+SIGNOFF OPEN: hold passes in every mode at SS and FF, the routing is clean,
+DRC, LVS and IR pass; open are func setup at SS (-17.1 ps on 18 endpoints),
+slew at 3 pins of the scan_en tree (320.4 ps against 320 ps), clock pin slew
+at TT, clock insertion and skew at SS, and the share of hold cells. Each is
+listed with its figure, cause and attempts in [signoff/pending](signoff/pending).
 
-Run 12 ([record 12](runs/12_eco_leaf_splits.rst)) rebuilt the flow from a
-clean clone (commit f1253ab, the same figures as run 11 to detailed routing)
-and ran the timing ECO with every signal net routed again from its global
-route. Without the leaf splits (commit f2ddd83) the ECO's result routed
-clean and, on its own extraction, meets hold in every mode at SS and FF
-(worst +1.0 ps, capture at FF), leaves 3 pins over the slew limit, and
-misses setup at SS by 17.1 ps on 18 endpoints. The table below stays on run
-11 until sign-off of run 12's final database is recorded.
-
-**Release 1.0** is commit e3f12d8, which holds the views of run 11; it is
+**Release 1.0** is commit e783cef, which holds the views of run 12; it is
 not signed off ([release page](doc/release.rst)). `make release` on that
-build (`signoff run --release`) gave SIGNOFF FAIL on slack, electrical and clocks, the
-items of [signoff/pending](signoff/pending); the release bars allow no open
-item.
+build (`signoff run --release`) lists the same open items; the release bars
+allow none.
 
 **RTL freeze.** The RTL is frozen from commit 17f74ea on. The outline that
 53% starting utilization gives is a die of **263.088 x 178.200 um, 46,882.28
@@ -55,36 +44,36 @@ Flat timing across a hierarchy does not apply: the block is one flat
 partition with no hardened sub-blocks, so sign-off's own timing is the flat
 timing.
 
-Figures below come from run 11 where the row names it, and from run 10
-(layout of the flow at commit 528ee6e) where sign-off had not reported the
-item of run 11 when this table was written.
+Figures below come from run 12 (`make signoff` in the build of commit
+e783cef, layout from the clean clone of commit f1253ab with the ECO of
+f2ddd83) where the row names it, and from an earlier run where it says so.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits, 33 tie-rich) | signoff bench, 11 | closed |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | pass in run 11; 100%, 98.0%; 96.7% and 95% in run 10 | signoff coverage and mutants, 11 | closed |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass, with 2,033 gate copies | signoff, 11 | closed |
-| Setup at SS, func | 0 ps | -22.4 ps, 31 enable paths into gate copies (run 10: -33.4 ps) | signoff slack, 11 | open |
-| Hold at FF, func | 0 ps | -2.3 ps, 2 endpoints at SRAM write data | signoff slack, 11 | open |
-| Shift hold, SS and FF | 0 ps | met | signoff slack, 11 | closed |
-| Capture hold | 0 ps | -5.9 ps (2 endpoints) at SS, -5.4 ps (9) at FF | signoff slack, 11 | open |
-| Shift and capture setup | 0 ps | met | signoff slack, 11 | closed |
-| Slew, capacitance | Liberty limits | 225 pins over 320 ps at SS (run 10: 1,499), on nets held constant by case analysis | signoff electrical, 11 | open |
-| Clock pin slew at TT | 60 ps | 72.0 ps at 10 of 20,170 pins in func, 69.1 ps at 1 pin in shift | signoff clocks, 11 | open |
-| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 374.0 ps, 84.9 ps; TT 298.5 ps, 73.8 ps; FF 260.5 ps, 71.3 ps | `scripts/clock_report.tcl`, extracted, 11 | open at SS |
-| Capture skew between groups | 80 ps | 81.6 ps SS, 70.9 ps TT, 67.2 ps FF | `scripts/clock_report.tcl`, 11 | open at SS |
-| Routing | no marker, no open or short | 0 markers after detailed routing | flow, 11 | closed |
-| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 11 | closed |
-| IR at the workload's power | 2.4% | pass | signoff ir, 11 | closed |
-| IR at 1.25 times the workload | 3% per rail | VDD 0.885%, VSS 0.742% | `scripts/ir_check.tcl`, 10 | closed |
-| IR in shift, every scan flop toggling | 3% per rail | VDD 0.168%, VSS 0.156% | `scripts/ir_check.tcl`, 11 | closed |
-| SLVT share | at most 32% of instances | 5.50% | `scripts/vt_share.py`, 11 | closed |
-| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist and the shift-capture-shift simulation pass | chain rules, 11 | closed |
-| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 11 | closed |
+| Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits, 33 tie-rich) | signoff bench, 12 | closed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | pass in run 12; 100%, 98.0%; 96.7% and 95% in run 10 | signoff coverage and mutants, 12 | closed |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass, with 2,033 gate copies | signoff, 12 | closed |
+| Setup at SS, func | 0 ps | -17.1 ps, 18 endpoints in the run-queue pick logic (run 11: -22.4 ps) | signoff slack, 12 | open |
+| Hold at FF, func | 0 ps | met (run 11: -2.3 ps) | signoff slack, 12 | closed |
+| Shift hold, SS and FF | 0 ps | met | signoff slack, 12 | closed |
+| Capture hold | 0 ps | met at SS and FF (run 11: -5.9 ps) | signoff slack, 12 | closed |
+| Shift and capture setup | 0 ps | met | signoff slack, 12 | closed |
+| Slew, capacitance | Liberty limits | 3 pins at SS, 320.4 ps against 320 ps, on the scan_en tree (run 11: 225) | signoff electrical, 12 | open |
+| Clock pin slew at TT | 60 ps | 70.0 ps at 9 of 20,170 pins in func and capture, 62.3 ps at 1 pin in shift | signoff clocks, 12 | open |
+| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 372.0 ps, 85.6 ps; TT 297.4 ps, 73.4 ps; FF 259.5 ps, 70.5 ps | `scripts/clock_report.tcl`, extracted, 12 | open at SS |
+| Capture skew between groups | 80 ps | 88.5 ps SS, 73.5 ps TT, 68.2 ps FF | `scripts/clock_report.tcl`, 12 | open at SS |
+| Routing | no marker, no open or short | 0 markers after the ECO's routing | flow, 12 | closed |
+| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 12 | closed |
+| IR at the workload's power | 2.4% | pass | signoff ir, 12 | closed |
+| IR at 1.25 times the workload | 3% per rail | VDD 0.875%, VSS 0.741% | `scripts/ir_check.tcl`, 12 | closed |
+| IR in shift, every scan flop toggling | 3% per rail | VDD 0.168%, VSS 0.156% | `scripts/ir_check.tcl`, 12 | closed |
+| SLVT share | at most 32% of instances | 5.56% | `scripts/vt_share.py`, 12 | closed |
+| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist (20,158 flop states, no mismatch) and the shift-capture-shift simulation pass | chain rules, 12 | closed |
+| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 12 | closed |
 | Abstract against the block | 5 ps | within 5 ps at SS, TT and FF in every mode | `make abstract-check`, 10 | closed |
-| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 11 | closed |
-| Hold cells | below 2% outside the SRAM inputs | 3,955 after the tree (4.66%), 2.73% outside the SRAM inputs; 4,331 (5.07%) and 3.10% in the final layout | `scripts/hold_cells.py`, 11 | open |
-| Size | about 74,000 synthesized cells (corrected plan) | 73,615 synthesized; 85,470 standard cells in the final layout beside taps and fill, 4,331 of them hold cells | signoff size, `scripts/hold_cells.py`, 11 | closed |
+| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 12 | closed |
+| Hold cells | below 2% outside the SRAM inputs | 3,955 after the tree (4.66%), 2.73% outside the SRAM inputs; 4,374 (5.11%) and 3.15% in the final layout | `scripts/hold_cells.py`, 12 | open |
+| Size | about 74,000 synthesized cells (corrected plan) | 73,615 synthesized (run 11, the same RTL and synthesis); 85,547 standard cells in the final layout beside taps and fill, 4,374 of them hold cells | signoff size, `scripts/hold_cells.py`, 12 | closed |
 
 The sheet planned about 50,000 instances. The specification's size section
 derives the corrected plan of about 74,000 synthesized cells at 12 runs:
