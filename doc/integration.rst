@@ -10,9 +10,9 @@ ring. Clock, reset, test, scan and ring pins sit together near the middle of
 the south edge, at a gap in the south macro row. Port behaviour is defined in
 RONDAVEL-MRG interface, and the delivered views in RONDAVEL-MRG release 1.0.
 
-Figures below that follow the layout are those of run 11 (runs record
-Timing ECO on the routed layout, and the release build), whose views are
-delivered, unless a row names run 10 or run 08.
+Figures below that follow the layout are those of run 12 (runs record
+Timing ECO: leaf splits tried, every net routed again, final database),
+whose views are delivered, unless a row names run 10 or run 08.
 
 
 Clock insertion
@@ -21,21 +21,21 @@ Clock insertion
 ``clk`` reaches every flop and macro clock pin through a trunk from the pin,
 four group muxes at the core centre and one tree per quadrant, with one gate
 copy or leaf buffer in front of every flop. Measured from the ``clk`` pin on
-the routed layout of run 11 with extracted parasitics, without OCV derates
+the routed layout of run 12 with extracted parasitics, without OCV derates
 (``scripts/clock_report.tcl``):
 
 ======  ======================  =========  ==========================
 Corner  Insertion, min to max   Skew (ps)  Capture, skew between
         in ps                              groups (ps)
 ======  ======================  =========  ==========================
-SS      289.1 to 374.0          84.9       81.6
-TT      224.7 to 298.5          73.8       70.9
-FF      189.3 to 260.5          71.3       67.2
+SS      286.5 to 372.0          85.6       88.5
+TT      224.0 to 297.4          73.4       73.5
+FF      189.0 to 259.5          70.5       68.2
 ======  ======================  =========  ==========================
 
 The specification's target is 350 ps of insertion and 80 ps of skew, which
-run 11 misses at SS by 24.0 ps of insertion and 4.9 ps of skew, and its
-capture groups by 1.6 ps. Every Liberty abstract carries the
+run 12 misses at SS by 22.0 ps of insertion and 5.6 ps of skew, and its
+capture groups by 8.5 ps. Every Liberty abstract carries the
 block's tree in its ``min_clock_tree_path`` and ``max_clock_tree_path`` and
 in every arc related to a clock, and ``make abstract-check`` holds them
 within 5 ps of the block at SS, TT and FF in every mode.
@@ -55,8 +55,8 @@ count from the mean of that tree in the same way.
 In shift and capture the clock enters on ``clk_shift0`` to ``clk_shift3``
 and passes the same group muxes, through trunks of the same cells as
 ``clk``. The abstracts of the shift and capture modes carry arcs on the shift
-pins. In capture the four groups arrived within 81.6 ps of each other at SS
-in run 11 (78.3 ps in run 10, about 100 ps in run 08).
+pins. In capture the four groups arrived within 88.5 ps of each other at SS
+in run 12 (81.6 ps in run 11, 78.3 ps in run 10, about 100 ps in run 08).
 
 
 Port timing
@@ -322,14 +322,15 @@ Hold margin at the top
 
 When the chip times flat, with the block's netlist and SPEF, hold inside
 the block can read a few picoseconds worse than in the block alone (4 to 6
-ps in the ASAP7 notes of ``signoff help closing``). The flow repairs hold
-with 10 ps of margin over its estimated parasitics to cover that gap. The
-top should time the block with its hold uncertainty of 8 ps on ``clk`` and
-with the port minimum of 0 ps from the mean arrival. Extraction used up the
-margin in run 08, where func hold at FF read -9.2 ps on 16 endpoints inside
-the block, and again in run 11 (-2.3 ps on 2 endpoints in func at FF, -5.9
-ps in capture at SS), so until that is repaired the block has no hold margin
-to give the top.
+ps in the ASAP7 notes of ``signoff help closing``). The timing ECO repairs
+hold with 5 ps of margin over its extraction. The top should time the block
+with its hold uncertainty of 8 ps on ``clk`` and with the port minimum of 0
+ps from the mean arrival. In run 12 every hold check passed at sign-off,
+with a worst hold slack of +1.0 ps (capture at FF), +2.4 ps (func at FF)
+and +8.1 ps (shift at FF), so the block has about 1 to 2
+ps of hold margin to give the top, less than the 4 to 6 ps that flat timing
+may take. Run 08 (-9.2 ps on 16 endpoints) and run 11 (-2.3 ps in func at
+FF, -5.9 ps in capture at SS) had none.
 
 
 Known weaknesses

@@ -8,20 +8,20 @@ block at 1,176 ps (850 MHz) with six ``fakeram7_64x256`` key banks, three
 ``fakeram7_128x64`` value banks and staggered-clock scan.
 
 **Release 1.0 is not signed off.** It is built from the best routed
-database, that of run 11 (runs record Timing ECO on the routed layout, and
-the release build), and the items that stay open are listed below with
-their figures and causes.
+database, that of run 12 (runs record Timing ECO: leaf splits tried, every
+net routed again, final database), and the items that stay open are listed
+below with their figures and causes.
 
-The release build is run 11: a clean clone of commit bb420df built every
+The release build is run 12: a clean clone of commit f1253ab built every
 stage to detailed routing; the clone was then taken forward to commit
-a24b996 and later to the commit that holds the views of that build, whose
-changes touch no stage before routing (the timing ECO stage, the choice of
-the routed database for the final stage, documents), and there ``make
-signoff`` and ``make release`` (``signoff run --release``) ran. The release
-commit is e3f12d8, the commit that holds those views. The release run
-failed on the slack, electrical and clocks groups, the open items below. A build
-of every stage from a clean clone of the release commit itself was not made
-in this release, so that it gives the same database was not checked.
+f2ddd83, whose timing ECO (without leaf splits) gave the routed database
+that the final stage reads, and to commit e783cef, which holds the views of
+that build. Neither touches a stage before the ECO. There ``make signoff``
+and ``make release`` (``signoff run --release``) ran. The release commit is
+e783cef. ``make signoff`` gave SIGNOFF OPEN on the slack, clocks and
+electrical groups, the open items below. A build of every stage from a
+clean clone of the release commit itself was not made in this release, so
+that it gives the same database was not checked.
 
 Design and outline
 ==================
@@ -117,8 +117,8 @@ there too.
 Sign-off figures
 ================
 
-Figures of run 11 from ``signoff run`` and the project's checks on the
-final database, unless a row names run 10.
+Figures of run 12 from ``signoff run`` and the project's checks on the
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ final database, unless a row names run 10.
 
    * - Target
      - Limit
-     - Run 11
+     - Run 12
      - Status
    * - sustained workload
      - 850 records per 1,000 cycles
@@ -138,57 +138,53 @@ final database, unless a row names run 10.
      - met
    * - setup at SS, func
      - 0 ps
-     - -22.4 ps on 31 endpoints
+     - -17.1 ps on 18 endpoints
      - open
-   * - hold at FF, func
+   * - hold at SS and FF, func, shift and capture
      - 0 ps
-     - -2.3 ps on 2 endpoints
-     - open
-   * - hold in shift
-     - 0 ps
-     - met at SS and FF
      - met
-   * - hold in capture
-     - 0 ps
-     - -5.9 ps (2) at SS, -5.4 ps (9) at FF
-     - open
+     - met
    * - setup in shift and capture
      - 0 ps
      - met
      - met
    * - slew and capacitance
      - Liberty limits
-     - 225 pins over 320 ps at SS, 168 at TT, 153 at FF
+     - 3 pins at 320.4 ps against 320 ps at SS; none at TT and FF
+     - open
+   * - clock pin slew at TT
+     - 60 ps
+     - 70.0 ps at 9 pins in func and capture, 62.3 ps at 1 in shift
      - open
    * - clock insertion and skew, func
      - 350 ps and 80 ps
-     - SS 374.0 ps and 84.9 ps, TT 298.5 ps and 73.8 ps, FF 260.5 ps and
-       71.3 ps
+     - SS 372.0 ps and 85.6 ps, TT 297.4 ps and 73.4 ps, FF 259.5 ps and
+       70.5 ps
      - open at SS
    * - capture skew between groups
      - 80 ps
-     - 81.6 ps at SS, 70.9 ps at TT, 67.2 ps at FF
+     - 88.5 ps at SS, 73.5 ps at TT, 68.2 ps at FF
      - open at SS
    * - routing
      - no marker
      - 0 router markers
      - met
-   * - LVS
-     - ports traced
+   * - DRC and LVS
+     - deck clean, ports traced
      - pass
      - met
-   * - IR in shift, every scan flop toggling
+   * - IR at 1.25 times the workload and in shift
      - 3% per rail
-     - VDD 0.168%, VSS 0.156%
+     - VDD 0.875%, VSS 0.741%; in shift VDD 0.168%, VSS 0.156%
      - met
    * - SLVT share
      - 32% of instances
-     - 5.50%
+     - 5.56%
      - met
    * - scan chains
      - 32, eight a group, within 5%
      - 32 chains of 629 to 630 flops, shift simulation of the final
-       netlist passes
+       netlist and the shift-capture-shift simulation pass
      - met
    * - ``scan_en`` timing
      - 0 ps at every SE and gate pin
@@ -196,12 +192,9 @@ final database, unless a row names run 10.
      - met
    * - size
      - about 74,000 synthesized cells
-     - 73,615 synthesized, 85,470 standard cells in the final layout, of
-       which 4,331 hold cells
+     - 73,615 synthesized, 85,547 standard cells in the final layout, of
+       which 4,374 hold cells
      - met
-
-The README's table gives every figure with its run, including those that
-the sign-off run of run 11 had not reported when this page was written.
 
 
 Open items
@@ -212,30 +205,26 @@ Open items
    :widths: 22 36 42
 
    * - Item
-     - Figure, run 11
+     - Figure, run 12
      - Cause
    * - setup at SS, func
-     - -22.4 ps on 31 endpoints, enable paths into gate copies
-     - a gate copy's clock arrives one cell ahead of its flops, so the
-       enable has that much less time; the timing ECO that sized these
-       paths to +10.5 ps could not be routed clean
-   * - hold at FF, func, and in capture
-     - -2.3 ps (2) in func, -5.9 ps (2) at SS and -5.4 ps (9) at FF in
-       capture
-     - repaired on global-route estimates, and extraction took the margin;
-       the ECO's hold repair is out of the final database with it
+     - -17.1 ps on 18 endpoints in the run-queue pick logic
+     - the ECO repaired to +10.3 ps and then routed every net again, which
+       took 27 ps from wire-bound paths; a second ECO round on the routed
+       database's own extraction was not run
    * - slew
-     - 225 pins over 320 ps at SS
-     - ``test_mode`` from its pin and the test-enable nets are held
-       constant by case analysis in every mode, and ``repair_design``
-       leaves a constant net alone
+     - 3 pins at 320.4 ps at SS
+     - SE pins of two run-queue gate copies at the end of a scan_en net,
+       0.4 ps over after routing; repaired without margin
+   * - clock pin slew at TT
+     - 70.0 ps at 9 pins
+     - gate-copy leaves whose routed extent passes the budget's 24 um
    * - clock insertion and skew at SS
-     - 374.0 ps and 84.9 ps; capture groups 81.6 ps apart
-     - the latest sinks are run-queue entries on the leaves with the
-       slowest pin slew; the ECO that sized those leaf drivers is out of
-       the final database
+     - 372.0 ps and 85.6 ps; capture groups 88.5 ps apart
+     - the latest sinks are run-queue entries behind a branch net with its
+       balancing buffer at the far end and on the slowest leaves
    * - hold cells outside the SRAM inputs
-     - 3.10% of instances in the final layout, against 2%
+     - 3.15% of instances in the final layout, against 2%
      - flop-to-flop moves (the ring's configuration shift register, the
        run queues' entry-to-entry shifts) whose flops hang on different
        leaves
