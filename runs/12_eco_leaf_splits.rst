@@ -278,6 +278,8 @@ Project checks
    * - hold cells
      - pass as a report; 3,955 after the tree (4.66%, 2.73% outside the
        SRAM inputs), 4,374 in the final layout (5.11%, 3.15%)
+   * - abstract against the block
+     - 45 of 45 figures within 5 ps at SS, TT and FF in every mode (pass)
 
 The capture skew between groups grew from 81.6 to 88.5 ps at SS: group 1's
 tree (``clk_shift1``) carries the latest sink, and the ECO's routing of the

@@ -70,7 +70,7 @@ f2ddd83) where the row names it, and from an earlier run where it says so.
 | SLVT share | at most 32% of instances | 5.56% | `scripts/vt_share.py`, 12 | closed |
 | Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist (20,158 flop states, no mismatch) and the shift-capture-shift simulation pass | chain rules, 12 | closed |
 | scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 12 | closed |
-| Abstract against the block | 5 ps | within 5 ps at SS, TT and FF in every mode | `make abstract-check`, 10 | closed |
+| Abstract against the block | 5 ps | within 5 ps at SS, TT and FF in every mode (45 of 45 figures) | `make abstract-check`, 12 | closed |
 | Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 12 | closed |
 | Hold cells | below 2% outside the SRAM inputs | 3,955 after the tree (4.66%), 2.73% outside the SRAM inputs; 4,374 (5.11%) and 3.15% in the final layout | `scripts/hold_cells.py`, 12 | open |
 | Size | about 74,000 synthesized cells (corrected plan) | 73,615 synthesized (run 11, the same RTL and synthesis); 85,547 standard cells in the final layout beside taps and fill, 4,374 of them hold cells | signoff size, `scripts/hold_cells.py`, 12 | closed |
