@@ -130,12 +130,12 @@ the stage was not reached.
      - \-
    * - `Timing ECO with leaf splits, every net routed again <12_eco_leaf_splits.rst>`_, clean clone
      - f1253ab to route and first ECO, f2ddd83 second ECO
-     - detailed route (as run 11), first ECO with 102 leaf splits (routed clean, hold -50.3 at FF), second ECO without splits routed clean; final database, views and sign-off below in the record
+     - detailed route (as run 11), first ECO with 102 leaf splits (routed clean, hold -50.3 at FF), second ECO without splits routed clean; final database, GDS, views, make signoff (OPEN on slack, clocks, electrical) and make release
      - -17.1
      - -116
      - +1.0 (capture), +2.4 (func)
      - 0
-     - 0 router markers
+     - 0 router markers, deck clean
      - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
@@ -144,4 +144,4 @@ records per 1,000 cycles, workload with 12-cycle credits 865, tie-rich case 33.
 ``shift_paths_excerpt.txt`` holds the shift-mode timing report before the
 tree. ``signoff.csv`` is written by ``signoff run --record`` in the whole run
 of record 11. ``excerpts/`` holds the worst paths, clock report, congestion
-summary and hold-cell classes of runs 10 and 11.
+summary and hold-cell classes of runs 10, 11 and 12.

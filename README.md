@@ -86,7 +86,7 @@ on every bit, and the output queue holds about 3,100 flops.
 SPEF at SS, TT and FF, the abstract LEF with the M8 and M9 straps as supply
 pins, a Liberty abstract for each mode at SS, TT and FF, the SDC of each mode
 and the chain file into `build/rondavel_mrg/views/`. The LEF and the nine
-Liberty files are committed in [views/](views) from run 10, and sign-off
+Liberty files are committed in [views/](views) from run 12, and sign-off
 holds them equal to what the flow builds. IR maps per rail are in
 [doc/images](doc/images) and [doc/power.rst](doc/power.rst).
 
@@ -109,7 +109,7 @@ runs to survive a fresh clone.
 | `make model` | the reference model's checks and a check that the committed bench cases equal a fresh generation |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-`make test` took about 24 minutes on 15 cores from a clean clone (commit 528ee6e, 11 passed, 0 failed). The whole flow to GDS takes about 2 hours at 8 threads, the views about 35 minutes, and the sign-off run about 45 more.
+`make test` took about 32 minutes from a clean clone of commit f2ddd83 as CI runs it (empty home, `CI=true`), at 4 threads beside a flow run on 15 cores: 11 passed, 0 failed. In run 12 at 8 threads, the flow took 1 h 35 min from synthesis to detailed routing, the timing ECO about 1 h 25 min (repair and routing of every net), the final stage, GDS and views about 20 minutes, and `make signoff` 56 minutes.
 
 ## Layout of the repository
 
