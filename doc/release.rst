@@ -18,8 +18,9 @@ f2ddd83, whose timing ECO (without leaf splits) gave the routed database
 that the final stage reads, and to commit e783cef, which holds the views of
 that build. Neither touches a stage before the ECO. There ``make signoff``
 and ``make release`` (``signoff run --release``) ran. The release commit is
-e783cef. ``make signoff`` gave SIGNOFF OPEN on the slack, clocks and
-electrical groups, the open items below. A build of every stage from a
+e783cef. ``make signoff`` gave SIGNOFF OPEN and ``make release`` SIGNOFF
+FAIL, both on the slack, clocks and electrical groups, the open items
+below. A build of every stage from a
 clean clone of the release commit itself was not made in this release, so
 that it gives the same database was not checked.
 

@@ -231,9 +231,10 @@ lock check as N/A there, because that build has no locked copy beside it to
 compare; ``signoff lock`` in the working copy gave LOCK PASS (0 of 1 locked
 files missing or changed).
 
-Verdict of ``make signoff``, as printed::
+Verdicts, as the two runs printed them::
 
-    SIGNOFF OPEN rondavel_mrg (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+    make signoff:  SIGNOFF OPEN rondavel_mrg (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+    make release:  SIGNOFF FAIL rondavel_mrg (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults
 
 Sign-off's failing items (``excerpts/12_worst_paths.txt``)::
 

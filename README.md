@@ -32,8 +32,9 @@ listed with its figure, cause and attempts in [signoff/pending](signoff/pending)
 
 **Release 1.0** is commit e783cef, which holds the views of run 12; it is
 not signed off ([release page](doc/release.rst)). `make release` on that
-build (`signoff run --release`) lists the same open items; the release bars
-allow none.
+build (`signoff run --release`) gave SIGNOFF FAIL on slack, clocks and
+electrical, the items of [signoff/pending](signoff/pending); the release bars
+allow no open item.
 
 **RTL freeze.** The RTL is frozen from commit 17f74ea on. The outline that
 53% starting utilization gives is a die of **263.088 x 178.200 um, 46,882.28
