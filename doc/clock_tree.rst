@@ -287,6 +287,17 @@ largest ICG whose pins lie on M1 apart from CLK, and the ``ICGx*DC`` cells
 that run 11's ECO swapped in carry four M2 pin shapes, next to which its
 routing did not converge.
 
+On the routed layout of run 12 (the same tree stage, the timing ECO with
+two leaf buffers sized and every net routed again), the clock report gave:
+
+======  ===============  =========  ============================
+Corner  Insertion (ps)   Skew (ps)  Capture, between groups (ps)
+======  ===============  =========  ============================
+SS      286.5 to 372.0   85.6       88.5
+TT      224.0 to 297.4   73.4       73.5
+FF      189.0 to 259.5   70.5       68.2
+======  ===============  =========  ============================
+
 Run 12 tried splitting such a leaf in the timing ECO
 (``flow/eco_clock_leaves.tcl``): a copy of the gate, on the same CLK, ENA
 and SE nets, took the flops on one side of the leaf's longer extent. 102
