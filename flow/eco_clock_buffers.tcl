@@ -130,7 +130,7 @@ if {$step eq "slews"} {
   if {!$pins || $largest <= 0.0} {
     error "no register clock pin has a slew at TT"
   }
-  set lines [list [format "%s: %d register clock pins, largest slew at TT %.1f ps; over 60 ps: %d; over %.0f ps: %d on %d nets" \
+  set lines [list [format "%s: %d register clock pins, largest slew at TT %.1f ps; over 60 ps: %d; over %.1f ps: %d on %d nets" \
     $label $pins $largest $over_limit $slew_target $over_target [dict size $nets]]]
   dict for {net pin_slews} $nets {
     lappend lines "  $net"
