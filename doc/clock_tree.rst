@@ -351,3 +351,42 @@ The latest sink at SS is the far flop of a gate copy with a far-cluster
 buffer (``u_merge_array.g_run[11].g_entry[4].stored_q[103]``, 360.3 ps before
 the buffer), 1.1 ps after run 12's latest. The insertion and skew targets
 at SS still need the tree-stage changes above.
+
+Placement estimate against the routed tree
+------------------------------------------
+
+``scripts/clock_nets.tcl`` times every clock net and leaf of a database at
+SS without derates, on extracted parasitics or on the placement or
+global-route estimate (runs record Leaves capped by extent and padding on a
+global route). On run 12's tree, which run 14's final database carries,
+the flops' clock arrivals spread over 30.0 ps on the placement estimate
+that the tree stage balances on, 74.4 ps on the global-route estimate and
+86.6 ps on the extracted layout. Most clock nets time alike in all three
+(the median net's wire delay differs by 0.1 ps), but a few long branch
+nets of the tree builder are much slower routed: ``clknet_2_1_0_clk_group1``
+(``BUFx16f``, 10 loads, 135 um of half perimeter) has 13.8 ps of wire delay
+on the placement estimate, 36.2 ps on the global-route estimate and 42.4 ps
+extracted. The gate copies' own delay grows with their extent, 28.3 ps on
+average at 8 to 16 um and about 38 ps at 40 to 56 um.
+
+Run 16 tried both changes named above, judged at global route: leaves
+capped at 32 um of half perimeter, and two padding rounds on a global route
+of the whole design after the four on the placement estimate. It made the
+tree worse, and the flow does not carry it:
+
+======================================  ==================  ==================
+Figure (global-route estimate, SS)      Run 12's tree       Run 16
+======================================  ==================  ==================
+leaves                                  2,141               3,217
+flop clock arrival                      289.4 to 363.8 ps   297.5 to 382.6 ps
+spread                                  74.4 ps             85.1 ps
+hold cells after the tree               3,955               4,472
+======================================  ==================  ==================
+
+The cap's bisection halves a leaf's flop count, so it made 375 single-flop
+leaves, and more scan links then crossed between leaves. The padding
+balanced a global route that the routing stage's own repair and routes do
+not keep: the second round already found the latest sink 7.6 ps later
+than the first, and the routing stage's global route spread the flops
+further. Balancing after that stage's repair, on its own global route, and
+a faster structure for the long branch nets stay the next work.

@@ -155,6 +155,15 @@ the stage was not reached.
      - 0
      - 0 router markers, deck clean
      - \-
+   * - `Leaves capped by extent and padding on a global route <16_leaf_extent_route_padding.rst>`_, tree stage only, not taken into the flow
+     - a2438c7 with ``excerpts/16_tree_experiment.diff``
+     - global route
+     - +41.2 (global-route estimate)
+     - 0
+     - +8.5 (func at FF, global-route estimate)
+     - 0
+     - \-
+     - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868

@@ -131,7 +131,7 @@ runs to survive a fresh clone.
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the func, shift and capture modes |
 | `flow/` | the Yosys and OpenROAD stages and the OpenDB scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and diagnostics such as `clock_nets.tcl` (clock net and leaf delays on any database) |
 | `signoff/` | the sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
