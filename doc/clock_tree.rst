@@ -388,5 +388,11 @@ leaves, and more scan links then crossed between leaves. The padding
 balanced a global route that the routing stage's own repair and routes do
 not keep: the second round already found the latest sink 7.6 ps later
 than the first, and the routing stage's global route spread the flops
-further. Balancing after that stage's repair, on its own global route, and
-a faster structure for the long branch nets stay the next work.
+further.
+
+Run 17 padded run 12's tree again in the routing stage, on that stage's own
+global route before its repair, with incremental routing after each round.
+It did not converge either: after 538 pad cells the latest sink came 33.7 ps
+later, and the run was stopped (runs record Padding on the routing stage's
+own global route). A faster structure for the long branch nets, with the
+tree's cells locked while pads are legalized, stays the next work.

@@ -164,6 +164,15 @@ the stage was not reached.
      - 0
      - \-
      - \-
+   * - `Padding on the routing stage's own global route <17_route_stage_padding.rst>`_, routing stage only, not taken into the flow
+     - 26ef431 with ``excerpts/17_route_padding.diff``
+     - global route, stopped in its third padding round (not converging)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
