@@ -11,8 +11,11 @@ the south edge, at a gap in the south macro row. Port behaviour is defined in
 RONDAVEL-MRG interface, and the delivered views in RONDAVEL-MRG release 1.0.
 
 Figures below that follow the layout are those of run 14 (runs record
-Clock buffers for the pins over the limit only), whose views are delivered,
-unless a row names an earlier run.
+Clock buffers for the pins over the limit only), unless a row names an
+earlier run. Run 15, the release build from a clean clone of commit
+a2438c7 (runs record Release build from a clean clone), rebuilt the same
+final layout byte for byte and gave the same figures; its views are
+delivered.
 
 
 Clock insertion

@@ -7,27 +7,23 @@ sorted-run merge and version resolver built with 12 runs, as one flat ASAP7
 block at 1,176 ps (850 MHz) with six ``fakeram7_64x256`` key banks, three
 ``fakeram7_128x64`` value banks and staggered-clock scan.
 
-**Release 1.0 is signed off**: ``signoff run`` on its final database, as
-``make signoff`` calls it, gave SIGNOFF PASS, and ``make release`` (``signoff run --release``) gave SIGNOFF
-PASS. Two of the project's own targets stay open, clock insertion and skew
-at SS and the share of hold cells; they are listed below with their figures
-and causes.
+**Release 1.0 is commit a2438c7, and it is signed off**: built from a
+clean clone of that commit, ``make signoff`` ran ``signoff run`` on its
+final database with the verdict SIGNOFF PASS, and ``make release``
+(``signoff run --release``) gave SIGNOFF PASS. Two of the project's own
+targets stay open, clock insertion and skew at SS and the share of hold
+cells; they are listed below with their figures and causes.
 
-The release build is run 14 (runs record Clock buffers for the pins over
-the limit only). A clean clone of commit f1253ab built every stage to
-detailed routing (run 12) and was taken forward to commit f2ddd83, whose
-timing ECO gave the routed database of run 12. Run 13 (commit a3ffb6d)
-added two ECO stages on that database: clock buffers with only the changed
-nets routed again, and Vt swaps. Run 14 took the same routed database, with
-the rest of its build, into a second build and ran those two stages again
-with the clock buffer stage's target at the sign-off limit (commit
-0d1f8e8, which also holds the views of that build), then the final stage,
-the views, ``make signoff`` and ``make release``. None of these commits
-touches a stage before the ECO. The release commit is 0d1f8e8, with the
-sign-off record (``runs/signoff.csv``) that its ``make signoff`` wrote
-committed after it. A build of every stage from a clean clone of the
-release commit itself was not made, so that it gives the same database was
-not checked.
+The release build is run 15 (runs record Release build from a clean
+clone): a clean clone of commit a2438c7 with an empty build folder, in
+which ``make signoff`` built every stage from synthesis through the timing
+ECO's three stages to the final database, the GDS and the views, then ran
+``signoff run --record`` and the project's checks, and ``make release``
+ran beside those checks. Its final layout is byte for byte that of run 14,
+which reached it from run 12's routed database through the ECO stages of
+commits a3ffb6d and 0d1f8e8, and every figure below equals run 14's. The
+sign-off record that run 15 wrote (``runs/signoff.csv``) is committed after
+the release commit, with the run's record.
 
 Design and outline
 ==================
@@ -123,7 +119,7 @@ there too.
 Sign-off figures
 ================
 
-Figures of run 14 from ``signoff run`` and the project's checks on the
+Figures of run 15 from ``signoff run`` and the project's checks on the
 final database.
 
 .. list-table::
@@ -132,7 +128,7 @@ final database.
 
    * - Target
      - Limit
-     - Run 14
+     - Run 15
      - Status
    * - sign-off verdict
      - SIGNOFF PASS
@@ -219,7 +215,7 @@ Open items
    :widths: 22 36 42
 
    * - Item
-     - Figure, run 14
+     - Figure, run 15
      - Cause
    * - clock insertion and skew at SS
      - 373.1 ps and 86.7 ps; capture groups 89.6 ps apart

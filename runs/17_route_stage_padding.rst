@@ -31,8 +31,8 @@ figures, only with each other::
     route padding round 2: target 415.7 ps, ... 431 cells at 21.0 ps
 
 The padding did not converge: after 538 cells at the early branches and an
-incremental global route, the latest sink came 33.7 ps later, though no
-cell was added on its path. The run was stopped in its third round. The
+incremental global route, the latest sink came 33.7 ps later, though the
+padding puts no cell on the latest sink's own path. The run was stopped in its third round. The
 cause was not traced; one that this run did not check is the detailed
 placement after each round, which moves the unlocked tree and logic cells
 to make room for the pads, so that the latest branch's wires and the global

@@ -155,6 +155,15 @@ the stage was not reached.
      - 0
      - 0 router markers, deck clean
      - \-
+   * - `Release build from a clean clone <15_release_clean_clone.rst>`_, release 1.0
+     - a2438c7
+     - every stage from a clean clone to the final database, GDS and views; make signoff (PASS) and make release; the final layout is run 14's byte for byte
+     - +7.8
+     - 0
+     - +5.0 (func at FF)
+     - 0
+     - 0 router markers, deck clean
+     - \-
    * - `Leaves capped by extent and padding on a global route <16_leaf_extent_route_padding.rst>`_, tree stage only, not taken into the flow
      - a2438c7 with ``excerpts/16_tree_experiment.diff``
      - global route
@@ -179,6 +188,8 @@ lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
 records per 1,000 cycles, workload with 12-cycle credits 865, tie-rich case 33.
 ``shift_paths_excerpt.txt`` holds the shift-mode timing report before the
 tree. ``signoff.csv`` is written by ``signoff run --record`` in the whole run
-of record 14. ``excerpts/`` holds the worst paths, clock report, congestion
+of record 15, the release build. ``excerpts/`` holds the worst paths, clock report, congestion
 summary and hold-cell classes of runs 10, 11 and 12, and the worst items,
-clock report, hold-cell classes and ECO stage summaries of runs 13 and 14.
+clock report, hold-cell classes and ECO stage summaries of runs 13 and 14,
+the worst items, clock report and hold-cell classes of run 15, and the
+changes, tree-stage reports and clock net timings of runs 16 and 17.

@@ -13,36 +13,37 @@ block in [doc/integration.rst](doc/integration.rst).
 
 The picture is the routed database of run 14 (the result of the timing
 ECO's last stage, which the final database reads), drawn by `make
-layout-image` in the build of that run, flow at commit 0d1f8e8: key banks in
+layout-image` in the build of that run, flow at commit 0d1f8e8; run 15, the
+release build, made the same final layout byte for byte: key banks in
 two rows of facing pairs, value banks at the east end, logic in the band
 between; supply nets hidden.
 
 ## Status
 
-`signoff run` on the final database of run 14, as `make signoff` calls it,
-gives **SIGNOFF PASS** (build of commit 0d1f8e8; [record 14](runs/14_clock_buffer_target.rst),
-[record 13](runs/13_eco_clock_buffers_vt.rst)). Runs 13 and 14 took the
-routed result of run 12's timing ECO (clean clone of commit f1253ab, ECO of
-f2ddd83) through two new ECO stages of commit a3ffb6d: buffers for the
-clock pins over 60 ps at TT, with only the changed nets routed again, and Vt
-swaps on the routed extraction, which need no routing. Run 13 also buffered
-a flop at 59.3 ps and made it the latest clock sink; run 14 (commit 0d1f8e8)
-buffers only the pins over the limit. Setup, hold, slew and capacitance pass
-in func, shift and capture at SS, TT and FF, as do clock pin slew, DRC,
-LVS, IR and every other sign-off group.
+**Release 1.0 is commit a2438c7.** Run 15 built it from a clean clone of
+that commit with an empty build folder: `make signoff` (every stage from
+synthesis to the final database, the GDS and the views, then `signoff run
+--record` and the project's checks) and `make release` (`signoff run
+--release`) both gave **SIGNOFF PASS** ([record 15](runs/15_release_clean_clone.rst),
+[release page](doc/release.rst)). Its final layout is byte for byte that of
+run 14 ([record 14](runs/14_clock_buffer_target.rst)), which had reached it
+from run 12's routed database through the ECO stages of commits a3ffb6d
+and 0d1f8e8: clock buffers for the clock pins over 60 ps at TT, with only
+the changed nets routed again, and Vt swaps on the routed extraction.
+Setup, hold, slew and capacitance pass in func, shift and capture at SS,
+TT and FF, as do clock pin slew, DRC, LVS, IR and every other sign-off
+group.
 
 Two project targets stay open, each in [signoff/pending](signoff/pending)
 with its figure, cause and attempts: clock insertion and skew at SS
 (373.1 ps and 86.7 ps against 350 ps and 80 ps; capture groups 89.6 ps
 apart), and hold cells outside the SRAM inputs (3.16% against 2%). Both
-need a new clock tree build. The `make signoff` target therefore fails on
-the clock report at SS, while the sign-off verdict is PASS.
-
-**Release 1.0** is the build of run 14 at commit 0d1f8e8, with its sign-off
-record committed after it ([release page](doc/release.rst)). `make release`
-(`signoff run --release`) in that build gave SIGNOFF PASS. The release
-was built in the clean clone of commit f1253ab taken forward through the ECO
-commits, not from a clean clone of the release commit itself.
+need a new clock tree. Runs 16 and 17 tried two tree-stage changes, judged
+at global route, and both made the tree worse
+([record 16](runs/16_leaf_extent_route_padding.rst),
+[record 17](runs/17_route_stage_padding.rst)); the flow does not carry
+them. The `make signoff` target therefore fails on the clock report at SS,
+while the sign-off verdict is PASS.
 
 **RTL freeze.** The RTL is frozen from commit 17f74ea on. The outline that
 53% starting utilization gives is a die of **263.088 x 178.200 um, 46,882.28
@@ -53,38 +54,38 @@ Flat timing across a hierarchy does not apply: the block is one flat
 partition with no hardened sub-blocks, so sign-off's own timing is the flat
 timing.
 
-Figures below come from run 14 (`make signoff` in the build of commit
-0d1f8e8: layout from the clean clone of commit f1253ab with the ECO of
-f2ddd83 and the ECO stages of a3ffb6d and 0d1f8e8) where the row names it,
-and from an earlier run where it says so.
+Figures below come from run 15 (`make signoff` and `make release` in a
+clean clone of the release commit a2438c7) where the row names it, and from
+an earlier run where it says so. Run 15's figures equal run 14's, whose
+final layout it rebuilt byte for byte.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 groups passed; lock, frozen, antenna, levels, faults and record not applicable | `make signoff`, 14 | closed |
-| Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits, 33 tie-rich) | signoff bench, 14 | closed |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% lines, 98.0% branches; 96.7% and 95% | signoff coverage and mutants, 14 | closed |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass, with 2,033 gate copies | signoff, 14 | closed |
-| Setup at SS, func | 0 ps | +7.8 ps (run 12: -17.1 ps on 18 endpoints) | signoff slack, 14 | closed |
-| Hold at SS and FF, func | 0 ps | +5.0 ps at FF, +21.0 ps at SS | signoff slack, 14 | closed |
-| Shift hold, SS and FF | 0 ps | +26.1 ps at SS, +8.0 ps at FF | signoff slack, 14 | closed |
-| Capture hold, SS and FF | 0 ps | +19.3 ps at SS, +5.2 ps at FF | signoff slack, 14 | closed |
-| Shift and capture setup | 0 ps | +4,708 ps and +4,474 ps at SS | signoff slack, 14 | closed |
-| Slew, capacitance | Liberty limits | 0 pins over in every mode and corner; worst slew 319.7 ps against 320 ps at SS (run 12: 3 pins over) | signoff electrical, 14 | closed |
-| Clock pin slew at TT | 60 ps | 59.3 ps at worst in func and capture, 45.6 ps in shift (run 12: 70.0 ps, 9 pins over) | signoff clocks, 14 | closed |
-| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 286.5 to 373.1 ps, 86.7 ps; TT 224.0 to 297.3 ps, 73.4 ps; FF 189.0 to 259.5 ps, 70.5 ps (run 13: SS 382.2 ps, 95.8 ps; run 12: SS 372.0 ps, 85.6 ps) | `scripts/clock_report.tcl`, extracted, 14 | open at SS |
-| Capture skew between groups | 80 ps | 89.6 ps SS, 73.5 ps TT, 68.2 ps FF (run 13: 98.8, 80.0, 71.4 ps; run 12: 88.5, 73.5, 68.2 ps) | `scripts/clock_report.tcl`, 14 | open at SS |
-| Routing | no marker, no open or short | 0 markers after the ECO's routing | flow and signoff routing, 14 | closed |
-| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 14 | closed |
-| IR at the workload's power | 2.4% | VDD 0.671%, VSS 0.673% | signoff ir, 14 | closed |
-| IR at 1.25 times the workload | 3% per rail | VDD 0.875%, VSS 0.741% | `scripts/ir_check.tcl`, 14 | closed |
-| IR in shift, every scan flop toggling | 3% per rail | VDD 0.168%, VSS 0.156% | `scripts/ir_check.tcl`, 14 | closed |
-| SLVT share | at most 32% of instances | 5.62% | `scripts/vt_share.py`, 14 | closed |
-| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist (20,158 flop states, no mismatch) and the shift-capture-shift simulation pass | chain rules, 14 | closed |
-| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 14 | closed |
-| Abstract against the block | 5 ps | within 5 ps at SS, TT and FF in every mode (45 of 45 figures) | `make abstract-check`, 14 | closed |
-| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 14 | closed |
-| Hold cells | below 2% outside the SRAM inputs | 3,955 after the tree (4.66%), 2.73% outside the SRAM inputs; 4,387 (5.13%) and 3.16% in the final layout | `scripts/hold_cells.py`, 14 | open |
-| Size | about 74,000 synthesized cells (corrected plan) | 73,615 synthesized; 85,556 standard cells in the final layout beside taps and fill, 4,387 of them hold cells | signoff size, `scripts/vt_share.py`, `scripts/hold_cells.py`, 14 | closed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 groups passed; lock, frozen, antenna, levels, faults and record not applicable | `make signoff`, 15 | closed |
+| Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits, 33 tie-rich) | signoff bench, 15 | closed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% lines, 98.0% branches; 96.7% and 95% | signoff coverage and mutants, 15 | closed |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass, with 2,033 gate copies | signoff, 15 | closed |
+| Setup at SS, func | 0 ps | +7.8 ps (run 12: -17.1 ps on 18 endpoints) | signoff slack, 15 | closed |
+| Hold at SS and FF, func | 0 ps | +5.0 ps at FF, +21.0 ps at SS | signoff slack, 15 | closed |
+| Shift hold, SS and FF | 0 ps | +26.1 ps at SS, +8.0 ps at FF | signoff slack, 15 | closed |
+| Capture hold, SS and FF | 0 ps | +19.3 ps at SS, +5.2 ps at FF | signoff slack, 15 | closed |
+| Shift and capture setup | 0 ps | +4,708 ps and +4,474 ps at SS | signoff slack, 15 | closed |
+| Slew, capacitance | Liberty limits | 0 pins over in every mode and corner; worst slew 319.7 ps against 320 ps at SS (run 12: 3 pins over) | signoff electrical, 15 | closed |
+| Clock pin slew at TT | 60 ps | 59.3 ps at worst in func and capture, 45.6 ps in shift (run 12: 70.0 ps, 9 pins over) | signoff clocks, 15 | closed |
+| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 286.5 to 373.1 ps, 86.7 ps; TT 224.0 to 297.3 ps, 73.4 ps; FF 189.0 to 259.5 ps, 70.5 ps (run 13: SS 382.2 ps, 95.8 ps; run 12: SS 372.0 ps, 85.6 ps) | `scripts/clock_report.tcl`, extracted, 15 | open at SS |
+| Capture skew between groups | 80 ps | 89.6 ps SS, 73.5 ps TT, 68.2 ps FF (run 13: 98.8, 80.0, 71.4 ps; run 12: 88.5, 73.5, 68.2 ps) | `scripts/clock_report.tcl`, 15 | open at SS |
+| Routing | no marker, no open or short | 0 markers after the ECO's routing | flow and signoff routing, 15 | closed |
+| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 15 | closed |
+| IR at the workload's power | 2.4% | VDD 0.671%, VSS 0.673% | signoff ir, 15 | closed |
+| IR at 1.25 times the workload | 3% per rail | VDD 0.875%, VSS 0.741% | `scripts/ir_check.tcl`, 15 | closed |
+| IR in shift, every scan flop toggling | 3% per rail | VDD 0.168%, VSS 0.156% | `scripts/ir_check.tcl`, 15 | closed |
+| SLVT share | at most 32% of instances | 5.62% | `scripts/vt_share.py`, 15 | closed |
+| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist (20,158 flop states, no mismatch) and the shift-capture-shift simulation pass | chain rules, 15 | closed |
+| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 15 | closed |
+| Abstract against the block | 5 ps | within 5 ps at SS, TT and FF in every mode (45 of 45 figures) | `make abstract-check`, 15 | closed |
+| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 15 | closed |
+| Hold cells | below 2% outside the SRAM inputs | 3,955 after the tree (4.66%), 2.73% outside the SRAM inputs; 4,387 (5.13%) and 3.16% in the final layout | `scripts/hold_cells.py`, 15 | open |
+| Size | about 74,000 synthesized cells (corrected plan) | 73,615 synthesized; 85,556 standard cells in the final layout beside taps and fill, 4,387 of them hold cells | signoff size, `scripts/vt_share.py`, `scripts/hold_cells.py`, 15 | closed |
 
 The sheet planned about 50,000 instances. The specification's size section
 derives the corrected plan of about 74,000 synthesized cells at 12 runs:
@@ -97,8 +98,9 @@ on every bit, and the output queue holds about 3,100 flops.
 SPEF at SS, TT and FF, the abstract LEF with the M8 and M9 straps as supply
 pins, a Liberty abstract for each mode at SS, TT and FF, the SDC of each mode
 and the chain file into `build/rondavel_mrg/views/`. The LEF and the nine
-Liberty files are committed in [views/](views) from run 14, and sign-off
-holds them equal to what the flow builds. IR maps per rail are in
+Liberty files are committed in [views/](views) from run 14; run 15, the
+release build, wrote the same ten files byte for byte, and sign-off holds
+them equal to what the flow builds. IR maps per rail are in
 [doc/images](doc/images) and [doc/power.rst](doc/power.rst).
 
 ## Building and testing
@@ -120,7 +122,7 @@ runs to survive a fresh clone.
 | `make model` | the reference model's checks and a check that the committed bench cases equal a fresh generation |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-`make test` took 27 minutes from a clean clone of commit 0d1f8e8 as CI runs it (empty home, `CI=true`), beside a sign-off run on 15 cores: 11 passed, 0 failed. In run 12 at 8 threads, the flow took 1 h 35 min from synthesis to detailed routing and the first ECO stages about 1 h 25 min (repair and routing of every net); in run 13 the clock buffer stage took 36 min, the Vt stage 11 min, the final stage, GDS and views 15 min, and `make -j3 signoff` 35 min beside `make release`.
+`make test` took 26 minutes from a clean clone of commit a2438c7 as CI runs it (empty home, `CI=true`), beside run 15's flow on 15 cores: 11 passed, 0 failed. In run 15 at 8 threads (a clean clone of a2438c7), the flow took 1 h 39 min from synthesis to detailed routing, the timing ECO's repair and routing of every net 61 min, the clock buffer stage 33 min, the Vt stage 13 min, the final stage and GDS 6 min, the views 36 min, and `make -j3 signoff` 53 min beside `make release` (52 min); about 5 h in all.
 
 ## Layout of the repository
 
