@@ -57,6 +57,12 @@ the ASAP7 platform in ``$FLOW_HOME``. From a clean clone:
 * ``make release`` runs ``signoff run signoff/rondavel_mrg.toml --release``
   after the views. The release bars allow no open sign-off item.
 
+In run 15 at 8 threads (``make signoff THREADS=8`` in a clean clone of
+a2438c7), the stages to the views took 4 h 7 min, and ``make -j3 signoff``
+53 min beside ``make release``. That ``make signoff`` fails as a target on
+the project's clock report at SS (the open item below), after every other
+check has run.
+
 Every file below lands in ``build/rondavel_mrg/`` unless its path says
 otherwise.
 

@@ -2,7 +2,7 @@ Release build from a clean clone
 ================================
 
 Release 1.0 is commit a2438c7. This run built it from a clean clone of that
-commit, as the hand-off asks: ``git clone`` into an empty folder,
+commit: ``git clone`` into an empty folder,
 ``build/`` a link to an empty folder outside the checkout, then ``make
 signoff THREADS=8``, which built every stage from synthesis to the final
 database, the GDS and the views and ran ``signoff run --record`` and the
@@ -53,10 +53,12 @@ their bytes, but the routing logs report the same totals (1,091,109 um of
 wire and 1,099,489 vias after detailed routing) and the same guides
 (``8_route.guide`` byte for byte). The summaries of the three ECO stages
 (``reports/8_2_eco_timing.txt``, ``8_3_eco_clock.txt``, ``8_3_eco_vt.txt``)
-equal run 12's and run 14's but for paths and run times, and
+equal run 12's and run 14's but for paths, run times and the clock buffer
+stage's target, which its summary now prints as 59.5 ps, and
 ``9_final.def`` is byte for byte run 14's. The GDS differs in its header
-only, which holds the time it was written (byte 16 on). The abstract LEF and the nine Liberty
-abstracts are byte for byte the committed files of ``views/``.
+only, which holds the time it was written (byte 16 on). The abstract LEF
+and the nine Liberty abstracts are byte for byte the committed files of
+``views/``.
 
 Sign-off
 --------
