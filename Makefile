@@ -77,22 +77,27 @@ $(BUILD_DIR)/6_scan.odb: $(BUILD_DIR)/5_place.odb flow/settings.mk flow/scan_gro
 
 $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/6_scan.odb
 
-# clock tree, then setup and hold repair at both corners
+# clock tree, then setup and hold repair at both corners, and a balance on a
+# global route with the hold cells in place
 $(BUILD_DIR)/7_1_tree.odb: $(BUILD_DIR)/6_scan.odb $(FLOW_SDC) $(STAGE_COMMON) flow/constraints.tcl flow/design_setup.tcl flow/cts.tcl \
-    flow/cts_upper.tcl flow/cts_padding.tcl flow/cts_balance.tcl flow/cts_route_balance.tcl
+    flow/cts_upper.tcl flow/cts_padding.tcl flow/cts_balance.tcl flow/cts_route_balance.tcl flow/routed_padding.tcl
 	$(OPENROAD) -log $(LOGS_DIR)/7_1_tree.log flow/cts.tcl
-	$(OPENROAD) -log $(LOGS_DIR)/7_1_route_balance.log flow/cts_route_balance.tcl
+	BALANCE_INPUT=7_1_1_tree BALANCE_OUTPUT=7_1_tree BALANCE_ROUNDS=$(CTS_ROUTED_PAD_ROUNDS) BALANCE_PAD_PREFIX=r \
+	  BALANCE_SLEW_LIMIT_PS=0 $(OPENROAD) -log $(LOGS_DIR)/7_1_route_balance.log flow/cts_route_balance.tcl
 
 $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_1_tree.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) flow/modes.tcl \
-    flow/design_setup.tcl flow/cts_repair.tcl flow/cts_hold.tcl
+    flow/design_setup.tcl flow/cts_repair.tcl flow/cts_hold.tcl flow/constraints.tcl flow/cts_padding.tcl \
+    flow/routed_padding.tcl flow/cts_route_balance.tcl flow/eco_clock_leaves.tcl
 	$(OPENROAD) -log $(LOGS_DIR)/7_2_cts_repair.log flow/cts_repair.tcl
 	HOLD_MODE=shift HOLD_INPUT=7_2_repair HOLD_OUTPUT=7_3_shift $(OPENROAD) -log $(LOGS_DIR)/7_3_hold_shift.log flow/cts_hold.tcl
 	HOLD_MODE=capture HOLD_INPUT=7_3_shift HOLD_OUTPUT=7_4_capture $(OPENROAD) -log $(LOGS_DIR)/7_4_hold_capture.log flow/cts_hold.tcl
-	HOLD_MODE=func HOLD_INPUT=7_4_capture HOLD_OUTPUT=7_cts $(OPENROAD) -log $(LOGS_DIR)/7_5_hold_func.log flow/cts_hold.tcl
+	HOLD_MODE=func HOLD_INPUT=7_4_capture HOLD_OUTPUT=7_5_func $(OPENROAD) -log $(LOGS_DIR)/7_5_hold_func.log flow/cts_hold.tcl
+	BALANCE_INPUT=7_5_func BALANCE_OUTPUT=7_cts BALANCE_ROUNDS=$(POST_HOLD_PAD_ROUNDS) BALANCE_PAD_PREFIX=h \
+	  BALANCE_SLEW_LIMIT_PS=$(POST_HOLD_SLEW_LIMIT_PS) $(OPENROAD) -log $(LOGS_DIR)/7_6_route_balance.log flow/cts_route_balance.tcl
 
-# global route with repair and antennas, then detailed route
+# global route with repair, a clock balance and antennas, then detailed route
 $(BUILD_DIR)/8_1_grt.odb: $(BUILD_DIR)/7_cts.odb $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) flow/modes.tcl \
-    flow/design_setup.tcl flow/global_route.tcl
+    flow/design_setup.tcl flow/global_route.tcl flow/cts_padding.tcl flow/routed_padding.tcl flow/eco_clock_leaves.tcl
 	$(OPENROAD) -log $(LOGS_DIR)/8_1_grt.log flow/global_route.tcl
 
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_1_grt.odb $(STAGE_COMMON) flow/detail_route.tcl

@@ -36,6 +36,38 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_congestion_repair.rpt
 
+# Clock balance on the global route that detailed routing follows
+# This global route is made anew, and a few gate-copy leaves in the run
+# queues come out round congestion differently from the route that the
+# tree step and the post-hold step balanced on. So the drivers of clock
+# pins over the slew limit are made larger or split, and one round of pad
+# removal and padding follows, on this route. No repair runs after it: the
+# resizer stops with EST-0104 once pads are made inside an incremental
+# global route. The timing ECO repairs hold on the extracted layout.
+if {$::env(GRT_PAD_ROUNDS) > 0} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_DIR)/cts_padding.tcl
+  source $::env(FLOW_DIR)/routed_padding.tcl
+  source $::env(FLOW_DIR)/eco_clock_leaves.tcl
+  set pad_tolerance $::env(CTS_PAD_TOLERANCE_PS)
+  set pad_index 0
+  set pad_prefix g
+  estimate_parasitics -global_routing
+  report_scenes $::env(REPORTS_DIR)/8_1_timing_before_balance.txt
+  global_route -start_incremental
+  set changed [fix_clock_slews $::env(POST_HOLD_SLEW_LIMIT_PS)]
+  detailed_placement
+  firm_clock_cells
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "clock slew repair: $changed drivers changed"
+  for {set round 1} {$round <= $::env(GRT_PAD_ROUNDS)} {incr round} {
+    routed_balance_round $round
+  }
+  puts [format "routed padding: latest sink %.1f ps" \
+    [subtree_latest [[[[ord::get_db_block] findInst u_clock_mux_group0.u_cell] findITerm A1] getNet]]]
+}
+
 # Antennas
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

@@ -74,8 +74,11 @@ export SETUP_MARGIN_PS := 0
 export HOLD_MARGIN_PS := 10
 
 # clock tree
-# From the tree on, clock nets are routed on M5 to M7 and estimated on M6
-# (horizontal) and M5 (vertical). The H-tree splits the core in two at each
+# From the tree on, clock nets get M5 to M7 and are estimated on M6
+# (horizontal) and M5 (vertical). The global router keeps that range for
+# the nets between tree cells only: the leaf nets, from gate copies and
+# leaf buffers to the flops, lie on M2 to M4 like signals (run 20). The
+# H-tree splits the core in two at each
 # level, along x at a quarter and an eighth of its width, along y at an
 # eighth of its height and along x at a sixteenth, down to 16 tap points.
 # Clusters of up to 16 leaves within 40 um hang on the nearest tap point,
@@ -103,6 +106,18 @@ export CTS_MACRO_BUFFER := BUFx6f_ASAP7_75t_SL
 export CTS_PAD_STEP_PS := 18
 export CTS_PAD_TOLERANCE_PS := 6
 export CTS_ROUTED_PAD_ROUNDS := 3
+# After the hold repair, the tree is balanced once more on a global route
+# with the hold cells in place, which sends a few run-queue leaves round
+# congestion. First every driver of a clock pin over the slew limit (SS,
+# global route) gets a larger buffer or, for a gate copy, is split in two;
+# then one round of pad removal and padding. A second round removed and
+# added about 450 pads for 0.2 ps (run 20). The limit at SS stands for
+# the 52 ps at TT that the tree is judged on (the worst leaf read 79.0 ps
+# at SS and 65.5 ps at TT). The routing stage routes the design anew and
+# does the same at the end of its repair (GRT_PAD_ROUNDS).
+export POST_HOLD_PAD_ROUNDS := 1
+export POST_HOLD_SLEW_LIMIT_PS := 60
+export GRT_PAD_ROUNDS := 1
 
 # routing
 export MIN_ROUTING_LAYER := M2
