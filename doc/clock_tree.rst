@@ -101,10 +101,21 @@ came 3.7 ps later, so they stay on the clusters.
 Layers and estimate
 -------------------
 
-Clock nets are routed on M5 to M7 (``CLOCK_ROUTING_LAYERS``), horizontal on
-M6 and vertical on M5 or M7. The placement estimate that the tree stage
+The nets between tree cells are routed on M5 to M7
+(``CLOCK_ROUTING_LAYERS``), horizontal on M6 and vertical on M5 or M7. The
+global router keeps that range only for those nets: the leaf nets, from the
+gate copies and leaf buffers to the flops, are routed on the signal layers.
+On the routing stage's global route of run 19's trial K, the 2,451
+gate-copy leaves held 46,897 um of guides on M2 to M4 and 685 um on M5 and
+M6, while the tap, cluster and H-tree nets lay on M5 and M6 with a little
+M4 at their pins (``scripts/clock_net_layers.py``; runs record Clock balance
+with the hold cells in place). The leaves therefore share M2 to M4 with the
+signals, and in the run queues, where those layers are full, a few of them
+are routed round congestion. The placement estimate that the tree stage
 reads takes the same layers (``set_wire_rc -clock -layers {M6 M5}``): M6
 for horizontal wire and M5, the slower vertical layer, for vertical wire.
+The placement estimate reads the leaves on M6 and M5 as well, and so reads
+them fast; the balances on a global route below take the routed layers.
 The platform's width tables allow 1x, 5x, 9x and wider steps on these
 layers, so a 2x wire is illegal, and the clock nets keep the default width.
 No spacing rule was added: the flow's repair runs on these nets after the
@@ -218,7 +229,8 @@ a macro clock pin, at 325.7 ps. Run 12 lost 8.2 ps from the global route to
 extraction and run 18's trial A 6.1 ps, so such a tree would end near 332
 to 334 ps extracted. The routing stage's own global route of the same tree
 read 339.9 ps, because it sent three run-queue leaves round congestion
-(below), so the budget holds only once those nets keep their route.
+(below). The balance after the hold repair and on the routing stage's own
+route (Balancing) brings that route back to 322.9 ps (run 20, trial P).
 
 The skew budget is 60 ps at SS on the global route. The H-tree adds none by
 construction. The rest comes from the tap and cluster loads, the leaf
@@ -248,6 +260,30 @@ pads and elsewhere, to the new latest sink. The global route is updated
 incrementally after each change. ``insert_buffer`` stops with EST-0104 on
 parasitics from an incrementally changed global route, so this step makes
 its pads in the database directly, inside the incremental route.
+
+The repair and hold stages then place about 4,000 hold cells, and with them
+in place a global route sends a few gate-copy leaves in the run queues round
+congestion (run 19: one leaf from 1.6 to 17.0 ps of wire delay and 78.5 ps
+of slew at SS). So the same step runs again on the database after the hold
+repair (``7_6_route_balance``, ``BALANCE_INPUT=7_5_func``). On its global
+route it first repairs slew: every driver of a clock pin over 60 ps at SS
+(``POST_HOLD_SLEW_LIMIT_PS``, for the 52 ps at TT that a tree is judged on)
+becomes one size larger where it is a ``BUFx6f`` or ``BUFx12f`` tree
+buffer, or is split in two where it is a gate copy, already the largest gate
+with its pins on M1 (``fix_clock_slews`` in ``flow/routed_padding.tcl``,
+the split of ``flow/eco_clock_leaves.tcl``). One round of pad removal and
+padding follows; a second one took out and put back about 450 pads for 0.2
+ps.
+
+The routing stage routes the design anew, and its route again sends some
+leaves round congestion, other ones than the route before (run 20). So
+``flow/global_route.tcl`` repeats the slew repair and one round on its own
+route at the end of its repair, ahead of the antenna repair, and detailed
+routing follows that route. No repair can run after it in that session,
+since the resizer stops with EST-0104 once pads are made inside an
+incremental global route, even after a new global route in the same
+session. Hold at FF may then read a little short on the global route; the
+timing ECO repairs hold in every mode on the extracted layout.
 
 Leaves
 ------
@@ -319,14 +355,29 @@ of the tree step:
      - 295.1 to 339.9
      - 44.8
      - 49.8
+   * - run 20, trial P: K balanced after the hold repair and in the routing
+       stage (routing stage)
+     - 293.2 to 322.9
+     - 29.7
+     - 34.9
 
 Trial A, routed in detail and extracted without the ECO, read 296.8 to
 354.4 ps with 57.6 ps of skew at SS. On trial K the routing stage's own
 global route kept the tree step's route for nearly every clock net, but
 sent three run-queue leaves round congestion, and the worst of them
-(1.6 to 17.0 ps of wire delay) holds the latest sinks. The tree therefore
-still misses the gate's 328 ps for the latest sink, while its spread and
-capture figures pass.
+(1.6 to 17.0 ps of wire delay) holds the latest sinks, 11.9 ps over the
+gate. With the balance after the hold repair and in the routing stage (run
+20, trial P, the flow on main), the routing stage's global route reads
+293.2 to 322.9 ps with 29.7 ps of skew, the capture groups 34.9 ps apart,
+the worst flop clock pin 37.8 ps of slew at TT and setup +33.2 ps, which
+pass the gate. Two tree pins stay over 52 ps at TT: a cluster buffer's
+input on the net of ``clktap_group2_8_0`` (60.0 ps), whose ``BUFx16f`` the
+slew repair does not make larger, and a pad's input (52.1 ps). Routed in
+detail (0 violations) and through the timing ECO, which needed no clock
+buffer, the tree read 295.4 to 326.4 ps with 30.9 ps of skew at SS on the
+ECO's extraction, the capture groups 48.7 ps apart (run 20). That build
+stopped in the clock buffer stage's routing, so the tree has no final
+layout or sign-off figure yet.
 
 Release 1.0 tree
 ================

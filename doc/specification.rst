@@ -646,8 +646,10 @@ macro clock pin must be at most 350 ps at SS, and skew at most 80 ps,
 because the four engines and both DMAs are balanced to that figure. An ideal
 tree from the south pin to the far corner (about 300 um) already takes 260 to
 330 ps at SS, so the tree uses a placed trunk, SLVT for every tree cell, an
-H-tree whose paths are equal by construction, clock gates at one depth, and
-clock wires on M5 to M7. The stages and their measured delays are in the
+H-tree whose paths are equal by construction, clock gates at one depth,
+wires between tree cells on M5 to M7 (the leaf wires to the flops lie on
+the signal layers) and a balance on the global route that detailed routing
+follows. The stages and their measured delays are in the
 clock tree notes.
 
 .. list-table::

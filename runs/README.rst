@@ -200,6 +200,15 @@ the stage was not reached.
      - \-
      - \-
      - \-
+   * - `Clock balance with the hold cells in place <20_balance_after_hold.rst>`_, trial P through the timing ECO
+     - 503cb8c (uncommitted forms for trials N and O)
+     - timing ECO; stopped in the clock buffer stage's routing
+     - -6.4 (ECO's extraction, func SS)
+     - -6.4
+     - -6.0 (capture SS)
+     - 0
+     - 0 (ECO stage)
+     - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
@@ -210,4 +219,5 @@ of record 15, the release build. ``excerpts/`` holds the worst paths, clock repo
 summary and hold-cell classes of runs 10, 11 and 12, and the worst items,
 clock report, hold-cell classes and ECO stage summaries of runs 13 and 14,
 the worst items, clock report and hold-cell classes of run 15, and the
-changes, tree-stage reports and clock net timings of runs 16 and 17.
+changes, tree-stage reports and clock net timings of runs 16 and 17, and
+the step lines, clock figures and ECO summaries of run 20.

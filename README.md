@@ -47,21 +47,23 @@ PASS.
 
 **After release 1.0.** The flow on main builds a designed upper clock tree
 in place of the tree builder's: one H-tree per group from the core centre
-to 16 tap points, routed on M5 to M7, leaves of at most 16 flops within 40
-um, and a balance on a global route
-([clock tree notes](doc/clock_tree.rst), [record 18](runs/18_designed_upper_tree.rst),
-[record 19](runs/19_route_balance.rst)). It has been judged at global route
-and, in its first form, routed in detail, but not yet built through the
-ECO and sign-off, so no figure in the table below comes from it, and `make
-signoff` on main builds a tree whose sign-off result is not yet known.
-Release 1.0 stays the release and rebuilds from commit a2438c7. On its
-first form, routed in detail without the ECO, the clock report read 296.8
-to 354.4 ps with 57.6 ps of skew at SS, against release 1.0's 286.5 to
-373.1 ps and 86.7 ps. The present form reads 295.1 to 339.9 ps with 44.8 ps
-of skew (capture groups 49.8 ps apart) on the routing stage's global route,
-which still misses the 328 ps that the tree must show there before detailed
-routing: three run-queue leaves are routed round congestion, and the worst
-holds the latest sinks ([record 19](runs/19_route_balance.rst)).
+to 16 tap points, its nets between tree cells on M5 to M7 (the leaf nets to
+the flops take the signal layers M2 to M4), leaves of at most 16 flops
+within 40 um, and balances on a global route after the tree, after the hold
+repair and at the end of the routing stage's repair
+([clock tree notes](doc/clock_tree.rst), records
+[18](runs/18_designed_upper_tree.rst), [19](runs/19_route_balance.rst) and
+[20](runs/20_balance_after_hold.rst)). It has not yet been built through
+sign-off, so no figure in the table below comes from it, and `make signoff`
+on main builds a tree whose sign-off result is not yet known. Release 1.0
+stays the release and rebuilds from commit a2438c7. Run 20 (flow of commit
+503cb8c, from run 19's databases, not a clean clone) took it through
+detailed routing (0 violations) and the timing ECO: on the ECO's extraction
+`clk` in func reads 295.4 to 326.4 ps with 30.9 ps of skew at SS, and the
+capture groups 48.7 ps apart, against release 1.0's 286.5 to 373.1 ps, 86.7
+ps and 89.6 ps; no clock buffer was needed. The clock buffer stage's
+routing stalled at 45 violations and the run was stopped there, before the
+Vt stage, the final layout and sign-off.
 
 **RTL freeze.** The RTL is frozen from commit 17f74ea on. The outline that
 53% starting utilization gives is a die of **263.088 x 178.200 um, 46,882.28
