@@ -20,16 +20,17 @@
 #     takes every far load, so that the driver keeps its near flops alone.
 # A buffered flop's clock comes one buffer later; hold is then repaired in
 # every mode at SS and FF with the margin of the timing ECO. New cells are
-# legalized with every other cell locked, and only the changed nets are
-# routed again. A wider wire rule was tried first: the platform allows only
-# one, three and five times the minimum width on M4 to M7 (WIDTHTABLE), and
-# twice the width left 105 markers on M5 that the router could not clear.
+# legalized with every other cell locked, and every signal net is routed
+# again from its global route. A wider wire rule was tried first: the
+# platform allows only one, three and five times the minimum width on M4 to
+# M7 (WIDTHTABLE), and twice the width left 105 markers on M5 that the
+# router could not clear.
 #
 # Steps, each in an openroad process of its own:
 #   slews:   clock pin slews at TT, by net; the first call writes the list
 #            of loads that the buffer step reads;
 #   buffer:  buffers, hold repair, legalization, incremental global route;
-#   route:   detailed routing of the changed nets;
+#   route:   detailed routing of every signal net from its global route;
 #   extract: the routed result to 8_3_eco_clock.spef;
 #   slews:   again on the new extraction;
 #   check:   the timing of every scene.
@@ -361,15 +362,35 @@ if {$step eq "buffer"} {
   exit
 }
 
-# Detailed routing of the changed nets, as in flow/eco_route.tcl: a net
-# whose pin loses its access (DRT-1231) loses its wires too, and the nets at
-# the markers that the router leaves are routed again.
+# Detailed routing, as in flow/eco_route.tcl: every signal net is routed
+# again from its global route, a net whose pin loses its access (DRT-1231)
+# loses its wires too, and the nets at the markers that the router leaves
+# are routed again.
+#
+# In run 20 this step routed again only the nets that the buffer step
+# changed (25 hold cells). It stood at 45 violations (26 shorts, 12
+# end-of-line keep-outs) for 126 iterations, over the run queues, where the
+# router kept the old wires round the new cells, as the timing ECO's
+# routing did in runs 11 and 12 before it routed every net again. The
+# buffer step's incremental global route leaves a guide on every net that
+# has wires.
 if {$step eq "route"} {
   set single_corner 1
   source $::env(FLOW_DIR)/libraries.tcl
   read_db $clock_placed
   prepare_global_route
   set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {![llength [$net getGuides]]} {
+        error "net [$net getName] has wires but no global route"
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "wires destroyed on $unrouted nets"
   proc route_detail {} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
