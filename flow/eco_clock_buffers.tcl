@@ -29,7 +29,8 @@
 # Steps, each in an openroad process of its own:
 #   slews:   clock pin slews at TT, by net; the first call writes the list
 #            of loads that the buffer step reads;
-#   buffer:  buffers, hold repair, legalization, incremental global route;
+#   buffer:  clock buffers, slew buffers, hold repair, legalization,
+#            incremental global route;
 #   route:   detailed routing of every signal net from its global route;
 #   extract: the routed result to 8_3_eco_clock.spef;
 #   slews:   again on the new extraction;
@@ -309,6 +310,61 @@ if {$step eq "buffer"} {
   }
   append_summary [list "clock buffers: $buffers for [llength $buffered_pins] register clock pins" {*}$lines]
   append_summary [timing_summary "after $buffers clock buffers"]
+
+  # Pins over the slew limit on the timing ECO's extraction, in any scene
+  # Run 20's timing ECO left 19 input pins over the 320 ps limit at SS once
+  # routed and extracted, against none on its own estimate: 12 SE pins of
+  # gate copies in u_merge_array runs 4 and 11, on one test-enable net whose
+  # repair buffer (a BUFx16f at x 141 um) reaches loads out to x 37.6 um
+  # (390.5 ps at worst), and 7 pins on the net of a BUFx10 (334.3 ps). The
+  # Vt stage's swaps gain about a sixth at most. As in the timing ECO
+  # (flow/eco_timing.tcl), each such net gets one buffer at the median of
+  # its loads over the limit, which takes them over.
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -scenes [get_scenes *]
+  set slew_report [utl::redirectStringEnd]
+  set slew_loads {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $slew_loads $net] || $pin_name ni [dict get $slew_loads $net]} {
+      dict lappend slew_loads $net $pin_name
+    }
+  }
+  set slew_buffers 0
+  set slew_lines {}
+  dict for {net pin_names} $slew_loads {
+    set xs {}
+    set ys {}
+    foreach pin_name $pin_names {
+      set inst_name [file dirname $pin_name]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      lassign [eco_inst_centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set location [list [expr {[lindex $xs [expr {[llength $xs] / 2}]] / double($dbu)}] \
+      [expr {[lindex $ys [expr {[llength $ys] / 2}]] / double($dbu)}]]
+    incr slew_buffers
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pin_names] -location $location \
+      -buffer_name eco_clock_slew_$slew_buffers -net_name eco_clock_slew_net_$slew_buffers
+    lappend slew_lines [format "  %s: %d loads over the limit, buffer at (%.1f, %.1f)" $net [llength $pin_names] {*}$location]
+  }
+  append_summary [list "slew buffers: $slew_buffers" {*}$slew_lines]
+  if {$slew_buffers} {
+    append_summary [timing_summary "after $slew_buffers slew buffers"]
+  }
 
   # Hold in every mode at both corners, with the timing ECO's margin and
   # its delay cells (flow/eco_timing.tcl)
