@@ -44,7 +44,10 @@ grid-rules: $(DATABASE)
 
 activity: $(IR_ACTIVITY)
 
-$(IR_ACTIVITY) $(IR_SRAM_POWER): $(RTL_FILES) tb/rondavel_mrg_tb.sv tb/sram_access_probe.sv tb/kit_cell_models.sv \
+# One run writes both files, so they are a grouped target: as two targets
+# of one rule, make -j4 ran the simulation twice at once in run 21, and one
+# run read the other's half-written VCD and stopped.
+$(IR_ACTIVITY) $(IR_SRAM_POWER) &: $(RTL_FILES) tb/rondavel_mrg_tb.sv tb/sram_access_probe.sv tb/kit_cell_models.sv \
     tests/cases/workload.hex scripts/workload_activity.py
 	python3 scripts/workload_activity.py --rebuild --work $(POWER_DIR)/bench
 
