@@ -360,6 +360,11 @@ of the tree step:
      - 293.2 to 322.9
      - 29.7
      - 34.9
+   * - run 21, release 1.1: trial P's flow through the ECO, final layout,
+       views' SPEF
+     - 294.9 to 326.5
+     - 31.6
+     - 47.3
 
 Trial A, routed in detail and extracted without the ECO, read 296.8 to
 354.4 ps with 57.6 ps of skew at SS. On trial K the routing stage's own
@@ -375,9 +380,14 @@ input on the net of ``clktap_group2_8_0`` (60.0 ps), whose ``BUFx16f`` the
 slew repair does not make larger, and a pad's input (52.1 ps). Routed in
 detail (0 violations) and through the timing ECO, which needed no clock
 buffer, the tree read 295.4 to 326.4 ps with 30.9 ps of skew at SS on the
-ECO's extraction, the capture groups 48.7 ps apart (run 20). That build
-stopped in the clock buffer stage's routing, so the tree has no final
-layout or sign-off figure yet.
+ECO's extraction, the capture groups 48.7 ps apart (run 20). Run 20's
+build stopped in the clock buffer stage's routing; with that stage routing
+every net again, run 21 built the release 1.1 layout from a clean clone and
+signed it off. On its final layout with the views' SPEF, ``clk`` in func
+reads 294.9 to 326.5 ps with 31.6 ps of skew at SS, 229.8 to 257.0 ps with 27.2 ps at TT and 195.4 to 221.6 ps with 26.2 ps at FF, and the capture
+groups arrive 47.3 ps apart at SS (``scripts/clock_report.tcl``, run 21).
+The flop and macro clock pins reach at most 37.8 ps of slew at TT
+(sign-off's clocks check).
 
 Release 1.0 tree
 ================

@@ -8,13 +8,11 @@ block, 263.088 x 178.200 um, with its own read DMA channel on the west edge,
 its own write DMA channel on the east edge and a place on the chip's control
 ring. Clock, reset, test, scan and ring pins sit together near the middle of
 the south edge, at a gap in the south macro row. Port behaviour is defined in
-RONDAVEL-MRG interface, and the delivered views in RONDAVEL-MRG release 1.0.
+RONDAVEL-MRG interface, and the delivered views in RONDAVEL-MRG release 1.1.
 
-Figures below that follow the layout are those of run 14 (runs record
-Clock buffers for the pins over the limit only), unless a row names an
-earlier run. Run 15, the release build from a clean clone of commit
-a2438c7 (runs record Release build from a clean clone), rebuilt the same
-final layout byte for byte and gave the same figures; its views are
+Figures below that follow the layout are those of run 21, the release 1.1
+build from a clean clone (runs record Release 1.1 build: the designed tree
+through sign-off), unless a row names an earlier run. Its views are
 delivered.
 
 
@@ -22,45 +20,89 @@ Clock insertion
 ===============
 
 ``clk`` reaches every flop and macro clock pin through a trunk from the pin,
-four group muxes at the core centre and one tree per quadrant, with one gate
-copy or leaf buffer in front of every flop. Measured from the ``clk`` pin on
-the routed layout of run 14 with extracted parasitics, without OCV derates
-(``scripts/clock_report.tcl``):
+four group muxes at the core centre and one designed tree per group: an
+H-tree from the group's mux to 16 tap points over the whole core, since
+each group's flops spread over most of it, cluster buffers below the taps,
+and one gate copy or leaf buffer in front of every 16 flops or fewer
+(RONDAVEL-MRG clock tree notes). Measured from each
+clock pin on the final layout of run 21 with the views' SPEF of each
+corner, without OCV derates (``scripts/clock_report.tcl``, ``make
+clock-report-MODE-CORNER``):
 
-======  ======================  =========  ==========================
-Corner  Insertion, min to max   Skew (ps)  Capture, skew between
-        in ps                              groups (ps)
-======  ======================  =========  ==========================
-SS      286.5 to 373.1          86.7       89.6
-TT      224.0 to 297.3          73.4       73.5
-FF      189.0 to 259.5          70.5       68.2
-======  ======================  =========  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 24 12 12
 
-The specification's target is 350 ps of insertion and 80 ps of skew, which
-run 14 misses at SS by 23.1 ps of insertion and 6.7 ps of skew, and its
-capture groups by 9.6 ps. Every Liberty abstract carries the
-block's tree in its ``min_clock_tree_path`` and ``max_clock_tree_path`` and
-in every arc related to a clock, and ``make abstract-check`` holds them
-within 5 ps of the block at SS, TT and FF in every mode.
+   * - Mode
+     - Corner
+     - Clock
+     - Insertion, min to max (ps)
+     - Skew (ps)
+     - Mean (ps)
+   * - func
+     - SS
+     - ``clk``
+     - 294.9 to 326.5
+     - 31.6
+     - 312.4
+   * - func
+     - TT
+     - ``clk``
+     - 229.8 to 257.0
+     - 27.2
+     - 244.0
+   * - func
+     - FF
+     - ``clk``
+     - 195.4 to 221.6
+     - 26.2
+     - 208.3
+   * - shift and capture
+     - SS
+     - ``clk_shift0`` to ``clk_shift3``, each
+     - 355.7 to 387.3, 360.1 to 389.0, 375.2 to 403.0, 363.0 to 389.1
+     - 31.6, 28.9, 27.9, 26.1; 47.3 between groups
+     - 374.6, 376.8, 386.5, 376.5
+   * - shift and capture
+     - TT
+     - ``clk_shift0`` to ``clk_shift3``, each
+     - 279.7 to 305.5, 280.2 to 304.7, 295.3 to 320.3, 284.1 to 306.6
+     - 25.7, 24.4, 25.0, 22.5; 40.6 between groups
+     - 294.9, 294.8, 304.5, 295.1
+   * - shift and capture
+     - FF
+     - ``clk_shift0`` to ``clk_shift3``, each
+     - 239.6 to 262.7, 237.9 to 261.9, 252.8 to 276.7, 241.5 to 263.3
+     - 23.2, 24.1, 23.9, 21.8; 38.8 between groups
+     - 252.9, 251.4, 261.0, 252.2
+
+The specification's target is 350 ps of insertion and 80 ps of skew for
+``clk``, and 80 ps between the capture groups; run 21 meets both at every
+corner. In shift and capture the clock enters on ``clk_shift0`` to
+``clk_shift3`` and passes the same group muxes, through trunks of the same
+cells as ``clk``, so the two modes read the same arrivals, 60.8 to 76.5 ps
+later than ``clk``'s at SS. Release 1.0 (run 15)
+read 286.5 to 373.1 ps with 86.7 ps of skew for ``clk`` at SS, 224.0 to
+297.3 ps and 73.4 ps at TT, 189.0 to 259.5 ps and 70.5 ps at FF, and its
+capture groups were 89.6 ps apart at SS.
+
+Every Liberty abstract carries the block's tree in its
+``min_clock_tree_path`` and ``max_clock_tree_path`` and in every arc
+related to a clock, and ``make abstract-check`` holds them within 5 ps of
+the block at SS, TT and FF in every mode.
 
 The top balances its own ``clk`` to this latency. The port budgets below
 count from the mean arrival at the block's registers, so the DMA registers
 that talk to an engine must be clocked as late as the engine's own
 registers, at each corner. A top that reads the abstracts gets the latency
-from them. A top balanced to one set of views must be balanced again when
-new views are delivered, because the latency moves with every tree.
+from them. A top balanced to release 1.0's views must be balanced again to
+release 1.1's, because the latency moves with every tree: the mean arrival
+of ``clk`` at SS is 312.4 ps (release 1.0: 310.0 ps) in release 1.1.
 
 ``clk_ring`` has a tree of its own, which is not balanced to a target. The
 run 08 abstracts give its clock tree path as 142.3 to 230.9 ps at SS, 111.3
 to 181.1 ps at TT and 94.8 to 155.2 ps at FF. The ring port budgets below
 count from the mean of that tree in the same way.
-
-In shift and capture the clock enters on ``clk_shift0`` to ``clk_shift3``
-and passes the same group muxes, through trunks of the same cells as
-``clk``. The abstracts of the shift and capture modes carry arcs on the shift
-pins. In capture the four groups arrived within 89.6 ps of each other at SS
-in run 14 (98.8 ps in run 13, 88.5 ps in run 12, 81.6 ps in run 11, 78.3 ps
-in run 10, about 100 ps in run 08).
 
 
 Port timing
@@ -332,12 +374,12 @@ the block can read a few picoseconds worse than in the block alone (4 to 6
 ps in the ASAP7 notes of ``signoff help closing``). The timing ECO repairs
 hold with 5 ps of margin over its extraction. The top should time the block
 with its hold uncertainty of 8 ps on ``clk`` and with the port minimum of 0
-ps from the mean arrival. In run 14 every hold check passed at sign-off,
-with a worst hold slack of +5.0 ps (func at FF), +5.2 ps (capture at FF)
-and +8.0 ps (shift at FF), so the block has about 5 ps of hold margin to
-give the top, at the upper end of the 4 to 6 ps that flat timing may take.
-Run 12 had +1.0 ps, and run 08 (-9.2 ps on 16 endpoints) and run 11 (-2.3 ps
-in func at FF, -5.9 ps in capture at SS) had none.
+ps from the mean arrival. In run 21 every hold check passed at sign-off,
+with a worst hold slack of +4.3 ps (func at FF), +3.0 ps (capture at FF) and +5.6 ps (shift at FF), so the block gives the top
+about 3 ps of hold margin, under the 4 to 6 ps that flat timing may take (listed under Known weaknesses). Release 1.0 (run 15) had +5.0 ps (func at FF), +5.2 ps
+(capture at FF) and +8.0 ps (shift at FF); run 12 had +1.0 ps, and run 08
+(-9.2 ps on 16 endpoints) and run 11 (-2.3 ps in func at FF, -5.9 ps in
+capture at SS) had none.
 
 
 Known weaknesses
@@ -361,6 +403,17 @@ Known weaknesses
      - 10% derate on the macro arcs
      - the platform gives typical views only, so every path through a
        macro is an estimate
+   * - clock tree slew
+     - one tree pin at 61.0 ps at TT (run 21, ``scripts/clock_slew.tcl``)
+     - the input of ``clkcluster_group2_8_0``, on the net of a ``BUFx16f``
+       tap buffer that the flow's slew repair does not make larger; the
+       register and macro clock pins reach 37.8 ps at most
+   * - hold margin for flat timing
+     - +3.0 ps (capture at FF, run 21)
+     - the timing ECO repairs hold to 5 ps over its own extraction, and
+       the clock buffer stage's routing took some of that back; flat timing
+       at the top may read hold inside a block 4 to 6 ps worse (section
+       Hold margin at the top)
    * - surviving mutants
      - 2 (96.7% and 95% caught, run 08)
      - the mirrored tie-result term of the merge array can be stuck at

@@ -1,29 +1,48 @@
 ========================
-RONDAVEL-MRG release 1.0
+RONDAVEL-MRG release 1.1
 ========================
 
-Release 1.0 hands one RONDAVEL-MRG engine to chip integration. It is the
+Release 1.1 hands one RONDAVEL-MRG engine to chip integration. It is the
 sorted-run merge and version resolver built with 12 runs, as one flat ASAP7
 block at 1,176 ps (850 MHz) with six ``fakeram7_64x256`` key banks, three
-``fakeram7_128x64`` value banks and staggered-clock scan.
+``fakeram7_128x64`` value banks and staggered-clock scan. It replaces
+release 1.0 with the same RTL, placement and scan groups, and a designed
+upper clock tree that meets the specification's clock insertion and skew
+at SS, TT and FF.
 
-**Release 1.0 is commit a2438c7, and it is signed off**: built from a
-clean clone of that commit, ``make signoff`` ran ``signoff run`` on its
-final database with the verdict SIGNOFF PASS, and ``make release``
-(``signoff run --release``) gave SIGNOFF PASS. Two of the project's own
-targets stay open, clock insertion and skew at SS and the share of hold
-cells; they are listed below with their figures and causes.
+**Release 1.1 is commit 25c2619, and it is signed off**: in a build from
+a clean clone, ``make signoff`` ran ``signoff run`` on its final database
+with the verdict SIGNOFF PASS, and every one of the project's own checks
+passed, the IR check on a second run in the same build. One project target
+stays open, the share of hold cells; it is listed below with its figure and
+cause.
 
-The release build is run 15 (runs record Release build from a clean
-clone): a clean clone of commit a2438c7 with an empty build folder, in
-which ``make signoff`` built every stage from synthesis through the timing
-ECO's three stages to the final database, the GDS and the views, then ran
-``signoff run --record`` and the project's checks, and ``make release``
-ran beside those checks. Its final layout is byte for byte that of run 14,
-which reached it from run 12's routed database through the ECO stages of
-commits a3ffb6d and 0d1f8e8, and every figure below equals run 14's. The
-sign-off record that run 15 wrote (``runs/signoff.csv``) is committed after
-the release commit, with the run's record.
+The release build is run 21 (runs record Release 1.1 build: the designed
+tree through sign-off). The clone was made at commit 5cdca46 with an empty
+build folder and ``make signoff THREADS=12`` built every stage from
+synthesis through the timing ECO's three stages to the final database, the
+GDS and the views. Three later commits reached the clone while it ran, each
+before any step that reads what it changed:
+
+* 3bedfe5, the clock buffer stage's slew buffers
+  (``flow/eco_clock_buffers.tcl`` alone), during the tree step;
+* b2d2aef, the views that this build wrote (``views/`` alone, which no
+  stage reads), once the views were built; ``make -j4 signoff THREADS=12``
+  then ran ``signoff run --record`` and the project's checks, and every
+  check passed but the IR check, whose func half did not run: two copies of
+  the workload simulation ran at once under ``make -j4``;
+* 25c2619, which makes the workload simulation's two files one grouped
+  target in ``scripts/power.mk``; ``make ir-check`` then ran the IR check
+  again in the same build and passed.
+
+No ``make signoff`` has yet run from a fresh clone of 25c2619 itself. The
+sign-off record that the build wrote (``runs/signoff.csv``) is committed
+after the release commit, with the run's record.
+
+Release 1.0 (commit a2438c7, run 15) stays rebuildable from that commit:
+run 15 built it with ``make signoff THREADS=8`` in a clean clone of that
+commit. It met every sign-off check but missed the clock
+targets at SS (373.1 ps and 86.7 ps, capture groups 89.6 ps apart).
 
 Design and outline
 ==================
@@ -57,11 +76,12 @@ the ASAP7 platform in ``$FLOW_HOME``. From a clean clone:
 * ``make release`` runs ``signoff run signoff/rondavel_mrg.toml --release``
   after the views. The release bars allow no open sign-off item.
 
-In run 15 at 8 threads (``make signoff THREADS=8`` in a clean clone of
-a2438c7), the stages to the views took 4 h 7 min, and ``make -j3 signoff``
-53 min beside ``make release``. That ``make signoff`` fails as a target on
-the project's clock report at SS (the open item below), after every other
-check has run.
+In run 21 at 12 threads (``make signoff THREADS=12`` in a clean clone),
+the stages to the views took 4 h 56 min (4 h 40 min to the GDS, then 16 min for ``make -j4 views``), and ``make -j4 signoff
+THREADS=12`` took 49 min for ``signoff run --record`` and the project's
+checks. Whether another thread count gives the same layout was not
+checked; the databases up to the tree step (``7_cts.odb``) came out byte
+for byte those of runs 19 and 20, built at 4 to 6 threads.
 
 Every file below lands in ``build/rondavel_mrg/`` unless its path says
 otherwise.
@@ -125,92 +145,92 @@ there too.
 Sign-off figures
 ================
 
-Figures of run 15 from ``signoff run`` and the project's checks on the
-final database.
+Figures of run 21 from ``signoff run`` and the project's checks on the
+final database, with release 1.0's (run 15) beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 24 34 12
+   :widths: 26 20 32 22
 
    * - Target
      - Limit
-     - Run 15
-     - Status
+     - Run 21, release 1.1
+     - Run 15, release 1.0
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS (``make signoff`` and ``make release``)
-     - met
+     - SIGNOFF PASS (``make signoff``: 28 passed; lock, frozen, antenna, levels, faults and record not applicable)
+     - SIGNOFF PASS
    * - sustained workload
      - 850 records per 1,000 cycles
      - 868, and 865 with 12-cycle credits (signoff bench, pass)
-     - met
+     - the same (same RTL)
    * - equivalence, RTL match, structure, crossings, gate simulation
      - pass
      - pass
-     - met
+     - pass
    * - setup at SS, func
      - 0 ps
+     - +11.0 ps
      - +7.8 ps
-     - met
    * - hold at SS and FF, func, shift and capture
      - 0 ps
+     - +4.3 ps (func, FF), +5.6 ps (shift, FF), +3.0 ps (capture, FF); at SS +10.9, +23.7 and +10.5 ps
      - +5.0 ps (func, FF), +8.0 ps (shift, FF), +5.2 ps (capture, FF)
-     - met
    * - setup in shift and capture
      - 0 ps
      - met, by more than 4 ns
-     - met
+     - met, by more than 4 ns
    * - slew and capacitance
      - Liberty limits
+     - 0 pins over; worst slew 313.4 ps at SS
      - 0 pins over; worst slew 319.7 ps at SS
-     - met
    * - clock pin slew at TT
      - 60 ps
+     - 37.8 ps in func and capture, 31.6 ps in shift
      - 59.3 ps in func and capture, 45.6 ps in shift
-     - met
-   * - clock insertion and skew, func
+   * - clock insertion and skew, ``clk`` in func
      - 350 ps and 80 ps
-     - SS 373.1 ps and 86.7 ps, TT 297.3 ps and 73.4 ps, FF 259.5 ps and
-       70.5 ps
-     - open at SS
+     - SS 326.5 ps and 31.6 ps, TT 257.0 ps and 27.2 ps, FF 221.6 ps and
+       26.2 ps
+     - SS 373.1 ps and 86.7 ps (open), TT 297.3 ps and 73.4 ps, FF 259.5
+       ps and 70.5 ps
    * - capture skew between groups
      - 80 ps
-     - 89.6 ps at SS, 73.5 ps at TT, 68.2 ps at FF
-     - open at SS
+     - 47.3 ps at SS, 40.6 ps at TT, 38.8 ps at FF
+     - 89.6 ps at SS (open), 73.5 ps at TT, 68.2 ps at FF
    * - routing
      - no marker
      - 0 router markers
-     - met
+     - 0 router markers
    * - DRC and LVS
      - deck clean, ports traced
      - pass
-     - met
+     - pass
    * - IR at 1.25 times the workload and in shift
      - 3% per rail
+     - VDD 0.904%, VSS 0.693%; in shift VDD 0.171%, VSS 0.154% (second run, same build)
      - VDD 0.875%, VSS 0.741%; in shift VDD 0.168%, VSS 0.156%
-     - met
    * - SLVT share
      - 32% of instances
+     - 5.84%
      - 5.62%
-     - met
    * - scan chains
      - 32, eight a group, within 5%
-     - 32 chains of 629 to 630 flops, shift simulation of the final
-       netlist and the shift-capture-shift simulation pass
-     - met
+     - 32 chains of 629 to 630 flops, both simulations pass; the gate copies and the stitching were built again with the tree, so the chain file is new (19,995 of its 20,228 lines differ from release 1.0's) and is committed in ``views/scan_chains.txt``
+     - 32 chains of 629 to 630 flops, both simulations pass
    * - ``scan_en`` timing
      - 0 ps at every SE and gate pin
      - pass in shift and capture at SS and FF
-     - met
+     - pass in shift and capture at SS and FF
    * - abstract against the block
      - 5 ps
      - 45 of 45 figures within 5 ps
-     - met
+     - 45 of 45 figures within 5 ps
    * - size
      - about 74,000 synthesized cells
+     - 73,615 synthesized, 85,730 standard cells in the final layout, of which 4,311 hold cells
      - 73,615 synthesized, 85,556 standard cells in the final layout, of
        which 4,387 hold cells
-     - met
 
 
 Open items
@@ -221,20 +241,13 @@ Open items
    :widths: 22 36 42
 
    * - Item
-     - Figure, run 15
+     - Figure, run 21
      - Cause
-   * - clock insertion and skew at SS
-     - 373.1 ps and 86.7 ps; capture groups 89.6 ps apart
-     - the latest sinks are run-queue entries behind a branch net with its
-       balancing buffer at the far end and on the slowest leaves, one of
-       them behind a clock buffer of the last ECO
    * - hold cells outside the SRAM inputs
-     - 3.16% of instances in the final layout, against 2%
-     - flop-to-flop moves (the ring's configuration shift register, the
-       run queues' entry-to-entry shifts) whose flops hang on different
-       leaves
+     - 2.96% of instances in the final layout (4,311 hold cells, 2,539 outside the SRAM inputs), against 2%; release 1.0 3.16%
+     - 2,132 cells stand on functional data (run-queue entries 751, ``u_ingest`` 649, ``u_ring`` 385), which run 14 traced to flop-to-flop moves whose flops hang on different leaves; the tree's skew fell from 86.7 to 31.6 ps at SS, but the cells fell only from 3.16% to 2.96%
 
-The known weaknesses that stay after these items are closed (tie-rich rate,
-DRC window sample, typical-only SRAM views and two surviving mutants) are
-listed with their figures in RONDAVEL-MRG integration notes, section Known
-weaknesses.
+The known weaknesses that stay (tie-rich rate, DRC window sample,
+typical-only SRAM views, two surviving mutants and the hold margin left
+for flat timing at the top) are listed with their figures in RONDAVEL-MRG
+integration notes, section Known weaknesses.

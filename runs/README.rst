@@ -209,6 +209,15 @@ the stage was not reached.
      - 0
      - 0 (ECO stage)
      - \-
+   * - `Release 1.1 build: the designed tree through sign-off <21_release_1_1.rst>`_, clean clone
+     - 5cdca46, 3bedfe5 from the tree step, b2d2aef views, 25c2619 IR check
+     - final database, GDS, views, make signoff (SIGNOFF PASS; IR check again after 25c2619)
+     - +11.0
+     - 0
+     - +3.0 (capture FF), +4.3 (func FF)
+     - 0
+     - 0 router markers, deck clean
+     - 14,766
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
