@@ -127,8 +127,9 @@ $(BUILD_DIR)/8_2_eco.odb: $(BUILD_DIR)/8_2_eco_placed.odb $(FLOW_SDC) $(SHIFT_SD
 	$(ECO_MARGINS) $(OPENROAD) -log $(LOGS_DIR)/8_2_eco_stage_route.log flow/eco_route.tcl
 
 # Slow clock leaf pins at TT get a buffer at their far cluster or beside
-# their driver, hold is repaired, and only the changed nets are routed again
-# (flow/eco_clock_buffers.tcl). The target takes the pins over sign-off's
+# their driver, nets with pins over the slew limit a buffer at those pins'
+# median, hold is repaired, and every signal net is routed again from its
+# global route (flow/eco_clock_buffers.tcl). The target takes the pins over sign-off's
 # 60 ps, less 0.5 ps: in run 13 a target of 56 ps also buffered a far flop
 # at 59.3 ps, which became the latest clock sink, 14.5 ps later. The stage
 # times the same extraction as sign-off. Far loads lie beyond the latency

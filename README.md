@@ -133,7 +133,7 @@ runs to survive a fresh clone.
 | `make model` | the reference model's checks and a check that the committed bench cases equal a fresh generation |
 | `make four-state` | the four-state reset simulation in Icarus |
 
-@@MAKETEST@@ In run 21 at 12 threads (a clean clone), the flow took 4 h 40 min from synthesis to the GDS (the timing ECO 61 min, the clock buffer stage 60 min), the views 16 min with `make -j4 views`, and `make -j4 signoff` 49 min; about 5 h 45 min in all.
+`make test` took 36 minutes on commit 25c2619 from a clean clone as CI runs it (empty home, `CI=true`), beside run 21's checks on 15 cores: 11 passed, 0 failed. In run 21 at 12 threads (a clean clone), the flow took 4 h 40 min from synthesis to the GDS (the timing ECO 61 min, the clock buffer stage 60 min), the views 16 min with `make -j4 views`, and `make -j4 signoff` 49 min; about 5 h 45 min in all.
 
 ## Layout of the repository
 
