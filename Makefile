@@ -17,7 +17,7 @@ CLOCK_REPORTS := $(foreach mode,$(VIEW_MODES),$(addprefix clock-report-$(mode)-,
 
 .PHONY: synth floorplan pdn gpl place scan tree cts grt route eco eco-repair final gds views scan-sim ci-flow clean-flow test model \
   four-state key-row-check signoff signoff-run vt-share floorplan-rules chain-rules scan-sim-final ir-check scan-en-check \
-  $(CLOCK_REPORTS) hold-cells release layout-image
+  $(CLOCK_REPORTS) hold-cells hold-causes release layout-image
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -264,6 +264,14 @@ layout-image: $(PORT_NETS_INPUT)
 hold-cells:
 	openroad -no_init -no_splash -exit -python scripts/hold_cells.py $(BUILD_DIR)/7_cts.odb
 	openroad -no_init -no_splash -exit -python scripts/hold_cells.py $(BUILD_DIR)/9_final.odb
+
+# hold endpoints under the repair margin by kind of path, on the database
+# that each mode's hold repair reads (a diagnostic: it prints counts)
+hold-causes:
+	HOLD_MODE=func HOLD_INPUT=7_1_tree CHAIN_FILE=$(BUILD_DIR)/scan_chains.txt SLACK_MAX=$(HOLD_MARGIN_PS) \
+	  CAUSES_OUT=$(REPORTS_DIR)/hold_causes_func.txt $(OPENROAD) -log $(LOGS_DIR)/hold_causes_func.log scripts/hold_causes.tcl
+	HOLD_MODE=capture HOLD_INPUT=7_3_shift CHAIN_FILE=$(BUILD_DIR)/scan_chains.txt SLACK_MAX=$(HOLD_MARGIN_PS) \
+	  CAUSES_OUT=$(REPORTS_DIR)/hold_causes_capture.txt $(OPENROAD) -log $(LOGS_DIR)/hold_causes_capture.log scripts/hold_causes.tcl
 
 vt-share:
 	python3 scripts/vt_share.py $(BUILD_DIR)/9_final.def
