@@ -390,27 +390,31 @@ Drop maps of the routed layout
 per rail with ``scripts/ir_map.py``, also when a rail fails. Each 1 um bin
 shows its worst cell supply pin, and each macro carries the drop at its own
 pin. The script fails on a missing, empty or unreadable voltage file, or when
-its worst pin differs from the check's. The figures below are from run 10
-(runs record Routed layout with the new tree). The cell power is OpenSTA's
+its worst pin differs from the check's. The figures and maps below are from
+run 22 (runs record Release 1.1 from a fresh clone), on the release 1.1
+layout. The cell power is OpenSTA's
 on the extracted layout, and the SRAM access power rests on the sheet's
 per-macro figures at the bench's access rates, so both totals are estimates.
 
 ============================  ==========  ===============  ====================================
 Workload, rail                Drop        Place (um)       What is there
 ============================  ==========  ===============  ====================================
-merge at 1.25 times, VDD      6.20 mV,    49.7, 139.6      ``u_key_store`` cells, 1.4 um from
-                              0.885%                       key bank 0
-merge at 1.25 times, VSS      5.19 mV,    49.7, 128.0      ``u_merge_array`` clock padding,
-                              0.742%                       1.4 um from key bank 0
-shift, VDD                    1.19 mV,    49.7, 139.6      ``u_key_store`` cells, 1.4 um from
-                              0.170%                       key bank 0
-shift, VSS                    1.09 mV,    169.9, 71.8      ``u_merge_array`` cells
-                              0.156%
+merge at 1.25 times, VDD      6.33 mV,    49.7, 139.6      filler among ``u_key_store`` cells,
+                              0.904%                       1.4 um from key bank 0
+merge at 1.25 times, VSS      4.85 mV,    49.7, 138.2      filler among ``u_merge_array``
+                              0.693%                       cells, 1.4 um from key bank 0
+shift, VDD                    1.19 mV,    49.7, 139.6      filler among ``u_key_store`` cells,
+                              0.171%                       1.4 um from key bank 0
+shift, VSS                    1.08 mV,    169.9, 71.8      filler among ``u_merge_array``
+                              0.154%                       cells
 ============================  ==========  ===============  ====================================
 
-The merge workload was analysed at 1.25 times 39.45 mW (cells 32.44 mW,
-SRAM access 7.01 mW), and shift at 15.86 mW with every scan flop toggling
-and no SRAM access.
+The merge workload was analysed at 1.25 times 42.173 mW (cells 35.168 mW,
+SRAM access 7.005 mW), and shift at 15.888 mW with every scan flop toggling
+and no SRAM access. Run 10's layout (runs record Routed layout with the new
+tree) had 0.885% and 0.742% at 1.25 times the workload and 0.170% and
+0.156% in shift; its worst VSS pin at the workload lay at (49.7, 128.0) um,
+and the other three at the places above.
 
 .. image:: images/ir_func_vdd.png
 .. image:: images/ir_func_vss.png

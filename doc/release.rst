@@ -10,34 +10,22 @@ release 1.0 with the same RTL, placement and scan groups, and a designed
 upper clock tree that meets the specification's clock insertion and skew
 at SS, TT and FF.
 
-**Release 1.1 is commit 25c2619, and it is signed off**: in a build from
-a clean clone, ``make signoff`` ran ``signoff run`` on its final database
-with the verdict SIGNOFF PASS, and every one of the project's own checks
-passed, the IR check on a second run in the same build. One project target
-stays open, the share of hold cells; it is listed below with its figure and
-cause.
+**Release 1.1 is commit d90b8f6, and it is signed off**: in a fresh clone
+of that commit with an empty build folder, one ``make -j4 signoff
+THREADS=12`` built every stage from synthesis to the final database, the
+GDS and the views, ran ``signoff run`` on the final database with the
+verdict SIGNOFF PASS, and ran the project's own checks, every one of which
+passed (run 22, runs record Release 1.1 from a fresh clone; 5 h 35 min).
+One project target stays open, the share of hold cells; it is listed below
+with its figure and cause.
 
-The release build is run 21 (runs record Release 1.1 build: the designed
-tree through sign-off). The clone was made at commit 5cdca46 with an empty
-build folder and ``make signoff THREADS=12`` built every stage from
-synthesis through the timing ECO's three stages to the final database, the
-GDS and the views. Three later commits reached the clone while it ran, each
-before any step that reads what it changed:
-
-* 3bedfe5, the clock buffer stage's slew buffers
-  (``flow/eco_clock_buffers.tcl`` alone), during the tree step;
-* b2d2aef, the views that this build wrote (``views/`` alone, which no
-  stage reads), once the views were built; ``make -j4 signoff THREADS=12``
-  then ran ``signoff run --record`` and the project's checks, and every
-  check passed but the IR check, whose func half did not run: two copies of
-  the workload simulation ran at once under ``make -j4``;
-* 25c2619, which makes the workload simulation's two files one grouped
-  target in ``scripts/power.mk``; ``make ir-check`` then ran the IR check
-  again in the same build and passed.
-
-No ``make signoff`` has yet run from a fresh clone of 25c2619 itself. The
-sign-off record that the build wrote (``runs/signoff.csv``) is committed
-after the release commit, with the run's record.
+Run 22 repeats run 21 (runs record Release 1.1 build: the designed tree
+through sign-off), which first built this flow in a clean clone that was
+advanced three times while it ran: the final DEF and netlist of both runs
+are byte for byte the same, and so are the views. The figures below are
+therefore both runs'. d90b8f6 has the flow, constraints and Liberty views
+of 25c2619, which run 21 named as the release, and the designed tree's chain
+file in ``views/scan_chains.txt``, which 25c2619 still lacked.
 
 Release 1.0 (commit a2438c7, run 15) stays rebuildable from that commit:
 run 15 built it with ``make signoff THREADS=8`` in a clean clone of that
@@ -76,12 +64,12 @@ the ASAP7 platform in ``$FLOW_HOME``. From a clean clone:
 * ``make release`` runs ``signoff run signoff/rondavel_mrg.toml --release``
   after the views. The release bars allow no open sign-off item.
 
-In run 21 at 12 threads (``make signoff THREADS=12`` in a clean clone),
-the stages to the views took 4 h 56 min (4 h 40 min to the GDS, then 16 min for ``make -j4 views``), and ``make -j4 signoff
-THREADS=12`` took 49 min for ``signoff run --record`` and the project's
-checks. Whether another thread count gives the same layout was not
-checked; the databases up to the tree step (``7_cts.odb``) came out byte
-for byte those of runs 19 and 20, built at 4 to 6 threads.
+In run 22 at 12 threads (``make -j4 signoff THREADS=12`` in a fresh
+clone), the stages to the GDS took 4 h 31 min, the views 15 min and
+``signoff run --record`` with the project's checks 49 min: 5 h 35 min in
+all. Whether another thread count gives the same layout was not checked;
+the databases up to the tree step (``7_cts.odb``) came out byte for byte
+those of runs 19 and 20, built at 4 to 6 threads.
 
 Every file below lands in ``build/rondavel_mrg/`` unless its path says
 otherwise.
@@ -145,8 +133,9 @@ there too.
 Sign-off figures
 ================
 
-Figures of run 21 from ``signoff run`` and the project's checks on the
-final database, with release 1.0's (run 15) beside them.
+Figures of run 22 from ``signoff run`` and the project's checks on the
+final database (run 21 gave the same on the same layout), with release
+1.0's (run 15) beside them.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +143,7 @@ final database, with release 1.0's (run 15) beside them.
 
    * - Target
      - Limit
-     - Run 21, release 1.1
+     - Run 22, release 1.1
      - Run 15, release 1.0
    * - sign-off verdict
      - SIGNOFF PASS
@@ -241,11 +230,11 @@ Open items
    :widths: 22 36 42
 
    * - Item
-     - Figure, run 21
+     - Figure, run 22
      - Cause
    * - hold cells outside the SRAM inputs
      - 2.96% of instances in the final layout (4,311 hold cells, 2,539 outside the SRAM inputs), against 2%; release 1.0 3.16%
-     - 2,132 cells stand on functional data (run-queue entries 751, ``u_ingest`` 649, ``u_ring`` 385), which run 14 traced to flop-to-flop moves whose flops hang on different leaves; the tree's skew fell from 86.7 to 31.6 ps at SS, but the cells fell only from 3.16% to 2.96%
+     - 2,132 cells stand on functional data (run-queue entries 751, ``u_ingest`` 649, ``u_ring`` 385), which run 14 traced to flop-to-flop moves whose flops hang on different leaves; the tree's skew fell from 86.7 to 31.6 ps at SS, but the cells fell only from 3.16% to 2.96%; before the repairs, 803 of the func endpoints outside the SRAM inputs start at input ports (780 ``rd_data``, whose minimum input delay is 0), and 700 of the capture endpoints run across scan groups, whose capture clocks share no path (runs record Release 1.1 from a fresh clone)
 
 The known weaknesses that stay (tie-rich rate, DRC window sample,
 typical-only SRAM views, two surviving mutants and the hold margin left

@@ -218,6 +218,15 @@ the stage was not reached.
      - 0
      - 0 router markers, deck clean
      - 14,766
+   * - `Release 1.1 from a fresh clone <22_release_1_1_fresh_clone.rst>`_
+     - d90b8f6
+     - final database, GDS, views, make -j4 signoff (SIGNOFF PASS, every project check passed)
+     - +11.0
+     - 0
+     - +3.0 (capture FF), +4.3 (func FF)
+     - 0
+     - 0 router markers, deck clean
+     - 14,766
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
@@ -229,4 +238,5 @@ summary and hold-cell classes of runs 10, 11 and 12, and the worst items,
 clock report, hold-cell classes and ECO stage summaries of runs 13 and 14,
 the worst items, clock report and hold-cell classes of run 15, and the
 changes, tree-stage reports and clock net timings of runs 16 and 17, and
-the step lines, clock figures and ECO summaries of run 20.
+the step lines, clock figures and ECO summaries of run 20, and the hold
+endpoints by kind of path of record 22 (``22_hold_causes.txt``).

@@ -11,7 +11,7 @@ block in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout at 12 runs](doc/images/routed_12_runs.png)
 
-The picture is the routed database of run 21, the release 1.1 build
+The picture is the routed database of run 21 (the same layout as run 22's), the release 1.1 build
 (`8_3_eco_vt.odb`, the Vt stage's result, which the final database reads),
 drawn by `make layout-image` in that build: key banks in two rows of facing
 pairs, value banks at the east end, logic in the band between; supply nets
@@ -19,18 +19,16 @@ hidden.
 
 ## Status
 
-**Release 1.1 is commit 25c2619.** Run 21 built it in a clean clone with
-an empty build folder: `make signoff THREADS=12` (every stage from
-synthesis to the final database, the GDS and the views, then `signoff run
---record` and the project's checks) gave **SIGNOFF PASS**, and every one of
-the project's own checks passed, the clock report in every mode at SS, TT
-and FF among them ([record 21](runs/21_release_1_1.rst), [release
-page](doc/release.rst)). Three commits reached that clone while it ran,
-each before any step that reads what it changed; the last, 25c2619, mends a
-race in `scripts/power.mk` under `make -j`, which had kept the IR check's
-func half from running, and the IR check then passed on a second run in
-the same build. No `make signoff` has yet run from a fresh clone of 25c2619
-itself.
+**Release 1.1 is commit d90b8f6.** Run 22 built it from a fresh clone of
+that commit with an empty build folder: one `make -j4 signoff THREADS=12`
+(every stage from synthesis to the final database, the GDS and the views,
+then `signoff run --record` and the project's checks, 5 h 35 min) gave
+**SIGNOFF PASS**, and every one of the project's own checks passed, the
+clock report in every mode at SS, TT and FF among them ([record
+22](runs/22_release_1_1_fresh_clone.rst), [release page](doc/release.rst)).
+Run 22 repeats run 21 ([record 21](runs/21_release_1_1.rst)), which first
+built this flow in a clone advanced three times while it ran: the final
+DEF, netlist and views of both runs are byte for byte the same.
 
 Release 1.1 keeps release 1.0's RTL, placement and scan groups and replaces
 its clock tree with a designed one: an H-tree per group from the core
@@ -66,8 +64,8 @@ Flat timing across a hierarchy does not apply: the block is one flat
 partition with no hardened sub-blocks, so sign-off's own timing is the flat
 timing.
 
-Figures below come from run 21, the release build (see the status above),
-where the row names it, and from an earlier run where it says so.
+Figures below come from run 21 and equal run 22's, the release build on
+the same final layout (see the status above), where the row names it, and from an earlier run where it says so.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -108,7 +106,7 @@ on every bit, and the output queue holds about 3,100 flops.
 SPEF at SS, TT and FF, the abstract LEF with the M8 and M9 straps as supply
 pins, a Liberty abstract for each mode at SS, TT and FF, the SDC of each mode
 and the chain file into `build/rondavel_mrg/views/`. The LEF and the nine
-Liberty files are committed in [views/](views) from run 21, the release 1.1
+Liberty files are committed in [views/](views) from run 21 (run 22 rebuilt them byte for byte), the release 1.1
 build, and sign-off holds them equal to what the flow builds; the chain
 file of that build, which the new tree's gate copies and stitching changed,
 is committed beside them as a copy. IR maps per rail are in
@@ -132,8 +130,9 @@ runs to survive a fresh clone.
 | `make scan-sim` | flushes patterns through all 32 chains of the stitched netlist in Icarus |
 | `make model` | the reference model's checks and a check that the committed bench cases equal a fresh generation |
 | `make four-state` | the four-state reset simulation in Icarus |
+| `make hold-causes` | a diagnostic, not a check: the hold endpoints under the repair margin by kind of path (SRAM input, input port, same or different scan group) on the databases that the func and capture hold repairs read |
 
-`make test` took 36 minutes on commit 25c2619 from a clean clone as CI runs it (empty home, `CI=true`), beside run 21's checks on 15 cores: 11 passed, 0 failed. In run 21 at 12 threads (a clean clone), the flow took 4 h 40 min from synthesis to the GDS (the timing ECO 61 min, the clock buffer stage 60 min), the views 16 min with `make -j4 views`, and `make -j4 signoff` 49 min; about 5 h 45 min in all.
+`make test` took 36 minutes on commit 25c2619 from a clean clone as CI runs it (empty home, `CI=true`), beside run 21's checks on 15 cores: 11 passed, 0 failed. In run 22 at 12 threads (a fresh clone, `make -j4 signoff THREADS=12`), the flow took 4 h 31 min from synthesis to the GDS (the timing ECO 57 min, the clock buffer stage 54 min), the views 15 min and the sign-off run with the project's checks 49 min; 5 h 35 min in all.
 
 ## Layout of the repository
 
