@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=workload_slow_credits",
       "+test=ties",
+      "+test=tie_latency",
       "+test=versions",
       "+test=backpressure",
       "+test=empty_runs",

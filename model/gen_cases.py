@@ -305,6 +305,31 @@ def smoke():
     return [job]
 
 
+# Tie timing. Each pair (a, b) runs once with a tie and once with B1's key one lower in
+# byte 7, so that it is decided by the tag and the difference is the tie's cost.
+TIE_PAIRS = [(11, 0), (11, 2), (0, 1), (4, 5), (8, 6), (11, 9)]
+STARVED_PAIRS = [(11, 0), (0, 1)]
+TIE_FIRST = b"AAAATAGaaxyz"
+TIE_SECOND = b"TAGaaxyz-second-long"
+TIE_OTHER = b"TAGaaxyz-other-key"
+UNTIED_OTHER = b"TAGaaxyy-other-key"
+
+
+def tie_latency():
+    jobs = []
+    for starved, pairs in ((False, TIE_PAIRS), (True, STARVED_PAIRS)):
+        for run_a, run_b in pairs:
+            for other in (TIE_OTHER, UNTIED_OTHER):
+                job = Job(model.Config(run_mask=1 << run_a | 1 << run_b, snapshots=((100, True),)))
+                if not starved:
+                    job.add(run_a, TIE_FIRST, 10, 0x01, 0x100 + run_a)
+                job.add(run_a, TIE_SECOND, 10, 0x01, 0x200 + run_a)
+                job.add(run_b, other, 10, 0x01, 0x300 + run_b)
+                job.encode()
+                jobs.append(job)
+    return jobs
+
+
 CASES = {
     "workload": (workload, f"sustained random-key workload, {ENGINE_RUNS} runs of 200 records"),
     "ties": (ties, "tie-rich workload, long keys on common 8-byte prefixes"),
@@ -314,6 +339,7 @@ CASES = {
     "jobs": (jobs, "four jobs back to back"),
     "reset": (reset, f"{ENGINE_RUNS} runs of 40 records, replayed after resets"),
     "smoke": (smoke, "4 runs of 5 records"),
+    "tie_latency": (tie_latency, "one tie per job, against the same job without it"),
 }
 
 

@@ -253,17 +253,35 @@ module mrg_merge_array
     assign select_second[j] = !order_less & !order_equal | order_equal & !long_key & !seq_first;
   end
 
+  // tie result
+  // The resolver's result comes from a 256-bit compare in this cycle, so the winner logic
+  // takes it as a last gate on the two runs of the pair, and everything else is ready early.
+  logic [RUNS-1:0] tie_is_a;
+  logic [RUNS-1:0] tie_is_b;
+  logic [RUNS-1:0][RUNS-1:0] tie_write;
+  logic [RUNS-1:0] tie_order;
+
+  always_comb begin
+    for (int r = 0; r < RUNS; r++) begin
+      tie_is_a[r] = tie_done & (tie_a == RUN_BITS'(r));
+      tie_is_b[r] = tie_done & (tie_b == RUN_BITS'(r));
+      tie_order[r] = tie_is_a[r] ? tie_a_first : !tie_a_first;
+    end
+    for (int i = 0; i < RUNS; i++) begin
+      for (int j = 0; j < RUNS; j++) begin
+        tie_write[i][j] = tie_is_a[i] & tie_is_b[j] | tie_is_a[j] & tie_is_b[i];
+      end
+    end
+  end
+
   // order matrix
   always_comb begin
     for (int i = 0; i < RUNS; i++) begin
       for (int j = 0; j < RUNS; j++) begin
-        logic tie_write;
-        tie_write = tie_done & (tie_a == RUN_BITS'(i)) & (tie_b == RUN_BITS'(j));
-        tie_write = tie_write | tie_done & (tie_a == RUN_BITS'(j)) & (tie_b == RUN_BITS'(i));
         if (i == j) begin
           before_hold[i][j] = 1'b0;
-        end else if (tie_write) begin
-          before_hold[i][j] = (tie_a == RUN_BITS'(i)) ? tie_a_first : !tie_a_first;
+        end else if (tie_write[i][j]) begin
+          before_hold[i][j] = tie_order[i];
         end else begin
           before_hold[i][j] = before_q[i][j];
         end
@@ -296,13 +314,17 @@ module mrg_merge_array
     end
     for (int i = 0; i < RUNS; i++) begin
       logic keep_ok;
+      logic tie_needed;
       logic column_ok;
       keep_ok = 1'b1;
+      tie_needed = 1'b0;
       for (int j = 0; j < RUNS; j++) begin
         if (j != i) begin
-          keep_ok = keep_ok & (before_hold[i][j] | !candidate_d[j] | winner_run_q[j]);
+          keep_ok = keep_ok & (tie_write[i][j] | before_q[i][j] | !candidate_d[j] | winner_run_q[j]);
+          tie_needed = tie_needed | tie_write[i][j] & candidate_d[j] & !winner_run_q[j];
         end
       end
+      keep_ok = keep_ok & (!tie_needed | tie_order[i]);
       column_ok = select_second[i] | !new_candidate;
       win_d[i] = go & candidate_d[i] & (winner_run_q[i] ? row_ok : keep_ok & column_ok);
     end

@@ -1,7 +1,8 @@
 // Settles one tied pair of heads at a time with the full keys from the key store. When idle it
 // takes the lowest pending pair, then asks ports A and B for the two keys and holds each key as
 // it returns. In the cycle the second key arrives it compares key, length, seq (larger first)
-// and run (smaller first), and the registered result writes the pair's order bits.
+// and run (smaller first), and the result goes straight to the merge array, which writes the
+// pair's order bits and picks the next winner with them in that cycle.
 module mrg_tie_resolver
   import mrg_pkg::*;
 #(
@@ -69,9 +70,7 @@ module mrg_tie_resolver
     end
   end
 
-  // Nothing is picked in the tie_done cycle, because the pair still shows as pending until
-  // its order bits are written at the end of that cycle.
-  assign pick = !busy_q & !tie_done & (|pick_a);
+  assign pick = !busy_q & (|pick_a);
 
   logic [RUN_BITS-1:0] run_a;
   logic [RUN_BITS-1:0] run_b;
@@ -152,14 +151,14 @@ module mrg_tie_resolver
       busy_q <= 1'b0;
       ka_valid <= 1'b0;
       kb_valid <= 1'b0;
-      tie_done <= 1'b0;
     end else begin
       busy_q <= pick | busy_q & !last;
       ka_valid <= pick | ka_valid & !ka_grant;
       kb_valid <= pick | kb_valid & !kb_grant;
-      tie_done <= last;
     end
   end
+
+  assign tie_done = last;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_have
     (* keep *) always_ff @(posedge clk) begin
@@ -229,11 +228,6 @@ module mrg_tie_resolver
   assign len_less = len_a_q < len_b_q;
   assign len_equal = len_a_q == len_b_q;
   assign a_first = key_less | key_equal & (len_less | len_equal & (seq_a_q >= seq_b_q));
-
-  always_ff @(posedge clk) begin
-    if (last) begin
-      tie_a_first <= a_first;
-    end
-  end
+  assign tie_a_first = a_first;
 
 endmodule

@@ -247,6 +247,12 @@ module rondavel_mrg_tb;
   bit monitor_on = 1'b0;
   longint progress_cycle = 0;
 
+  // credit and accept logs for latency tests
+  longint credit_log_cycle [$];
+  int credit_log_run [$];
+  longint accept_log_cycle [$];
+  int accept_log_run [$];
+
   // throughput figures
   bit measuring = 1'b0;
   int measure_job = -1;
@@ -342,6 +348,8 @@ module rondavel_mrg_tb;
           void'(credit_ready[present_run].pop_front());
           outstanding[present_run]++;
           run_next[present_run]++;
+          accept_log_cycle.push_back(cycle);
+          accept_log_run.push_back(present_run);
           if (measure_job >= 0 && first_beat_cycle < 0 && line_job[present_line] == measure_job) begin
             first_beat_cycle = cycle;
             measuring = 1'b1;
@@ -360,6 +368,8 @@ module rondavel_mrg_tb;
         else begin
           outstanding[r]--;
           credit_ready[r].push_back(cycle + random_range(credit_min_latency, credit_max_latency));
+          credit_log_cycle.push_back(cycle);
+          credit_log_run.push_back(r);
         end
         progress_cycle = cycle;
       end else if (rd_credit_valid !== 1'b0) fail("rd_credit_valid is unknown");
@@ -668,6 +678,123 @@ module rondavel_mrg_tb;
     report_rate("records_per_kcycle_ties");
   endtask
 
+  // Tie cost. Without contention a tie costs 5 cycles, or 6 when both runs sit in one key row.
+  // Each pair runs with a tie and then as its untied twin, in which B1 is decided by its tag.
+  localparam int TIE_PAIRS = 6;
+  localparam int STARVED_PAIRS = 2;
+  localparam int TIE_PAIR_A [TIE_PAIRS] = '{11, 11, 0, 4, 8, 11};
+  localparam int TIE_PAIR_B [TIE_PAIRS] = '{0, 2, 1, 5, 6, 9};
+  localparam int STARVED_PAIR_A [STARVED_PAIRS] = '{11, 0};
+  localparam int STARVED_PAIR_B [STARVED_PAIRS] = '{0, 1};
+
+  function automatic int tie_cost(input int a, input int b);
+    return ((a < ENGINE_RUNS / 2) == (b < ENGINE_RUNS / 2)) ? 6 : 5;
+  endfunction
+
+  function automatic int beats_through(input int r, input int job);
+    int count;
+    count = 0;
+    foreach (run_beats[r][k])
+      if (line_job[run_beats[r][k]] <= job) count++;
+    return count;
+  endfunction
+
+  function automatic longint first_logged(input longint log_cycle [$], input int log_run [$], input int r);
+    foreach (log_cycle[k])
+      if (log_run[k] == r) return log_cycle[k];
+    return -1;
+  endfunction
+
+  task automatic clear_logs();
+    credit_log_cycle.delete();
+    credit_log_run.delete();
+    accept_log_cycle.delete();
+    accept_log_run.delete();
+  endtask
+
+  task automatic check_pair_mask(input int job, input int a, input int b);
+    if (config_mask(job_config[job]) != 16'((1 << a) | (1 << b)))
+      $fatal(1, "case %s job %0d has mask %04h, expected runs %0d and %0d", case_name, job,
+             config_mask(job_config[job]), a, b);
+  endtask
+
+  // All five beats wait in the engine. The gap is from A1's credit to B1's.
+  task automatic tie_gap_loaded(input int job, input int a, input int b, output longint gap);
+    check_pair_mask(job, a, b);
+    release_job = job;
+    while (run_next[a] < beats_through(a, job) || run_next[b] < beats_through(b, job)) step(1);
+    step(20);
+    clear_logs();
+    ring_load(job_config[job]);
+    wait_job_done(job);
+    step(20);
+    gap = -1;
+    if (credit_log_run.size() < 2 || credit_log_run[0] != a || credit_log_run[1] != b)
+      fail($sformatf("job %0d: the first two credits are not for runs %0d then %0d", job, a, b));
+    else gap = credit_log_cycle[1] - credit_log_cycle[0];
+  endtask
+
+  // Run a is starved while the job runs. The gap is from its record's arrival to B1's credit.
+  task automatic tie_gap_starved(input int job, input int a, input int b, output longint gap);
+    longint arrival;
+    longint credit;
+    check_pair_mask(job, a, b);
+    foreach (run_beats[a][k])
+      if (line_job[run_beats[a][k]] == job) held_lines.push_back(run_beats[a][k]);
+    release_job = job;
+    while (run_next[b] < beats_through(b, job)) step(1);
+    step(20);
+    ring_load(job_config[job]);
+    step(50);
+    clear_logs();
+    release_held();
+    wait_job_done(job);
+    step(20);
+    arrival = first_logged(accept_log_cycle, accept_log_run, a);
+    credit = first_logged(credit_log_cycle, credit_log_run, b);
+    gap = -1;
+    if (arrival < 0 || credit < 0 || credit_log_run.size() == 0 || credit_log_run[0] != b)
+      fail($sformatf("job %0d: run %0d's arrival or run %0d's first credit was not seen", job, a, b));
+    else gap = credit - arrival;
+  endtask
+
+  task automatic test_tie_latency();
+    int job;
+    longint tied;
+    longint untied;
+    load_case("tie_latency");
+    if (job_count != 2 * (TIE_PAIRS + STARVED_PAIRS)) $fatal(1, "case %s has %0d jobs", case_name, job_count);
+    credit_min_latency = 1;
+    credit_max_latency = 1;
+    job = 0;
+
+    for (int p = 0; p < TIE_PAIRS; p++) begin
+      tie_gap_loaded(job, TIE_PAIR_A[p], TIE_PAIR_B[p], tied);
+      tie_gap_loaded(job + 1, TIE_PAIR_A[p], TIE_PAIR_B[p], untied);
+      $display("tie of runs %0d and %0d, all beats waiting: gap %0d cycles, %0d without the tie",
+               TIE_PAIR_A[p], TIE_PAIR_B[p], tied, untied);
+      if (untied != 1) fail($sformatf("runs %0d and %0d without a tie: winners %0d cycles apart, expected 1",
+                                      TIE_PAIR_A[p], TIE_PAIR_B[p], untied));
+      if (tied - untied != tie_cost(TIE_PAIR_A[p], TIE_PAIR_B[p]))
+        fail($sformatf("tie of runs %0d and %0d costs %0d cycles, expected %0d", TIE_PAIR_A[p], TIE_PAIR_B[p],
+                       tied - untied, tie_cost(TIE_PAIR_A[p], TIE_PAIR_B[p])));
+      job += 2;
+    end
+
+    for (int p = 0; p < STARVED_PAIRS; p++) begin
+      tie_gap_starved(job, STARVED_PAIR_A[p], STARVED_PAIR_B[p], tied);
+      tie_gap_starved(job + 1, STARVED_PAIR_A[p], STARVED_PAIR_B[p], untied);
+      $display("tie of runs %0d and %0d, run %0d starved: credit %0d cycles after the arrival, %0d without the tie",
+               STARVED_PAIR_A[p], STARVED_PAIR_B[p], STARVED_PAIR_A[p], tied, untied);
+      if (tied - untied != tie_cost(STARVED_PAIR_A[p], STARVED_PAIR_B[p]))
+        fail($sformatf("tie of runs %0d and %0d after a starved run costs %0d cycles, expected %0d",
+                       STARVED_PAIR_A[p], STARVED_PAIR_B[p], tied - untied,
+                       tie_cost(STARVED_PAIR_A[p], STARVED_PAIR_B[p])));
+      job += 2;
+    end
+    check_case_done();
+  endtask
+
   task automatic test_versions();
     load_case("versions");
     ready_mode = READY_RANDOM;
@@ -952,6 +1079,7 @@ module rondavel_mrg_tb;
       "workload": test_workload(1'b0);
       "workload_slow_credits": test_workload(1'b1);
       "ties": test_ties();
+      "tie_latency": test_tie_latency();
       "versions": test_versions();
       "backpressure": test_backpressure();
       "empty_runs": test_empty_runs();
