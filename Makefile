@@ -17,7 +17,7 @@ CLOCK_REPORTS := $(foreach mode,$(VIEW_MODES),$(addprefix clock-report-$(mode)-,
 
 .PHONY: synth floorplan pdn gpl place scan tree cts grt route eco eco-repair final gds views scan-sim ci-flow clean-flow test model \
   four-state key-row-check signoff signoff-run vt-share floorplan-rules chain-rules scan-sim-final ir-check scan-en-check \
-  $(CLOCK_REPORTS) hold-cells hold-causes release layout-image
+  $(CLOCK_REPORTS) hold-cells hold-causes release layout-image ring-status-sim
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -233,7 +233,8 @@ views-commit: $(COMMITTED_VIEWS)
 # Each check is a target of its own, so make -k runs every one and the
 # target fails at the end if any one failed.
 SIGNOFF_CHECKS := signoff-run $(CLOCK_REPORTS) vt-share floorplan-rules chain-rules \
-  scan-sim-final four-state key-row-check ir-check scan-en-check hold-cells abstract-check
+  scan-sim-final four-state key-row-check ring-status-sim ir-check scan-en-check \
+  hold-cells abstract-check
 
 signoff: gds views $(CURDIR)/build/macro_views/fakeram7_64x256.lib
 	$(MAKE) -k $(SIGNOFF_CHECKS)
@@ -315,6 +316,14 @@ model:
 # four-state reset simulation
 four-state:
 	python3 scripts/four_state_sim.py
+
+# status crossing of the ring, with one status path delayed against the others
+ring-status-sim:
+	mkdir -p $(BUILD_DIR)/ring_status
+	iverilog -g2012 -s ring_status_tb -o $(BUILD_DIR)/ring_status/sim.vvp rtl/mrg_pkg.sv rtl/mrg_sync.sv \
+	  rtl/mrg_clock_gate.sv rtl/mrg_ring.sv tb/kit_cell_models.sv tb/ring_status_tb.sv
+	vvp -n $(BUILD_DIR)/ring_status/sim.vvp | tee $(BUILD_DIR)/ring_status/sim.log
+	grep -q '^RING STATUS PASS' $(BUILD_DIR)/ring_status/sim.log
 
 # one read a cycle on each key-bank row, over the bench runs
 key-row-check:

@@ -74,10 +74,11 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
 # Crossings between clk and clk_ring
-# The update request and status cross through two-flop synchronizers and the configuration word is held while they settle.
+# The update request and the status toggle cross through two-flop synchronizers on clk, and the configuration word is held while the request settles.
 # One core period bounds the skew between bits of a word, and hold is meaningless between asynchronous clocks.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
-# Status bits go the other way through two-flop synchronizers on clk_ring, under the same bound.
+# The status snapshot goes the other way without a synchronizer. It loads at most 4.7 ns after a ring edge and holds past the next one,
+# so under the same bound it has settled at the ring register before that edge. Core reset crosses through a two-flop synchronizer on clk_ring.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]

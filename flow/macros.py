@@ -130,8 +130,8 @@ for inst in key_banks + value_banks:
 # placed around them. A block right above the row overflowed global routing
 # there, and the global placer did not converge with the block as a region.
 RING_CELLS = re.compile(
-    r"^u_ring\.(config_|u_config_gate|u_ring_reset_sync|ring_reset_n_sync|request_q|busy_ring|armed_ring"
-    r"|core_reset_ring|u_busy_sync|u_armed_sync|u_core_reset_sync)"
+    r"^u_ring\.(config_|u_config_gate|u_ring_reset_sync|ring_reset_n_sync|request_q|sample_q|sampled_q"
+    r"|core_reset_ring|u_core_reset_sync)"
 )
 RING_FENCE_WIDTH = 36.0
 RING_BUS_CLEARANCE = 12.0

@@ -1,11 +1,12 @@
 // Control ring and job configuration
 //
-// The host shifts a 478-bit word through the ring register on clk_ring and sends an update pulse,
-// which writes the status into the low bits and, when the load bit is set, raises a capture request
-// for one ring cycle. The core sees the rising edge of that request through a synchronizer, copies
-// the ring register into the pending copy and arms the next job. An idle, armed engine starts a job
-// by moving the pending copy into the active copy, and the job ends once both merge_done and
-// eom_sent have been seen.
+// The host shifts a 478-bit word through the ring register on clk_ring, and an update pulse writes
+// the status into the low bits and, when the load bit is set, raises a capture request for one ring
+// cycle. The core finds the rising edge of that request through a synchronizer, copies the ring
+// register into the pending copy and arms the next job, which starts once the engine is idle and ends
+// when both merge_done and eom_sent have been seen. For the status the ring toggles a flop at every
+// edge, and at each change of the synchronized toggle the core loads core reset, busy and armed
+// together into a snapshot, which the ring reads at its next update.
 module mrg_ring
   import mrg_pkg::*;
 (
@@ -47,29 +48,66 @@ module mrg_ring
   assign rst_ring = test_mode ? ~rst_ring_n : ~ring_reset_n_sync;
 
   // status into the ring domain
-  logic armed_q;
-  logic running_q;
-  logic armed_ring;
-  logic busy_ring;
-  logic core_reset_ring;
-
-  mrg_sync u_armed_sync (
-    .clk(clk_ring),
-    .d  (armed_q),
-    .q  (armed_ring)
-  );
-
-  mrg_sync u_busy_sync (
-    .clk(clk_ring),
-    .d  (running_q),
-    .q  (busy_ring)
-  );
+  logic       armed_q;
+  logic       running_q;
+  logic       core_reset_ring;
+  logic       sample_q;
+  logic       sampled_q;
+  logic       sample_core;
+  logic       sample_seen_q;
+  logic [2:0] snapshot_q;
+  logic [2:0] snapshot_ring;
+  logic [2:0] status;
 
   mrg_sync u_core_reset_sync (
     .clk(clk_ring),
     .d  (rst),
     .q  (core_reset_ring)
   );
+
+  // snapshot request
+  always_ff @(posedge clk_ring) begin
+    if (rst_ring) begin
+      sample_q <= 1'b0;
+    end else begin
+      sample_q <= ~sample_q;
+    end
+  end
+
+  // After both resets the snapshot holds no state of the core until the core has answered a toggle,
+  // so until then an update writes core reset from its own synchronizer, with armed and busy clear.
+  // A ring reset alone keeps the snapshot in use, because it still holds a state that the core had.
+  always_ff @(posedge clk_ring) begin
+    if (rst_ring & core_reset_ring) begin
+      sampled_q <= 1'b0;
+    end else if (!rst_ring) begin
+      sampled_q <= 1'b1;
+    end
+  end
+
+  // snapshot in the core
+  mrg_sync u_sample_sync (
+    .clk(clk),
+    .d  (sample_q),
+    .q  (sample_core)
+  );
+
+  // These flops have no core reset, so a core reset never changes the snapshot near a ring edge.
+  // Armed and busy are taken before the reset gating, because rst asserts asynchronously and must
+  // reach the snapshot through one flop only.
+  always_ff @(posedge clk) begin
+    sample_seen_q <= sample_core;
+    if (sample_core != sample_seen_q) begin
+      snapshot_q <= {rst, running_q, armed_q};
+    end
+  end
+
+  // status written at an update
+  // The ring reads the snapshot without a synchronizer. It loads at a core edge 2.4 to 4.7 ns after
+  // a ring edge and then holds until after the next ring edge, where it is read.
+  assign snapshot_ring = snapshot_q;
+  assign status = sampled_q ? {snapshot_ring[2], snapshot_ring[1:0] & ~{2{snapshot_ring[2]}}}
+                            : {core_reset_ring, 2'b00};
 
   // ring register, control bits
   logic [RING_LEVEL_BIT-1:0] control_q;
@@ -81,7 +119,7 @@ module mrg_ring
       control_q <= '0;
       request_q <= 1'b0;
     end else if (ring_update) begin
-      control_q <= {1'b0, 1'b0, core_reset_ring, busy_ring, armed_ring};
+      control_q <= {1'b0, 1'b0, status};
       request_q <= control_q[RING_LOAD_BIT];
     end else if (ring_shift) begin
       control_q <= {config_q[0], control_q[RING_LEVEL_BIT-1:1]};

@@ -156,9 +156,22 @@ reason = "the ring word is held from the update edge until the next shift, and t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.armed_q", "u_ring.running_q", "u_reset_sync.u_stage2"]
+from = ["u_ring.sample_q"]
 modes = ["func"]
-reason = "armed, busy and core-in-reset are levels that the ring samples through two flops at each update"
+reason = "the snapshot request toggles at every ring edge, and the core finds each change after two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_*"]
+to = ["u_ring.control_q*"]
+modes = ["func"]
+reason = "the status snapshot loads only on a change of the synchronized toggle, 2.4 to 4.7 ns after a ring edge, and holds until after the next ring edge, where an update reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "core-in-reset is a level that the ring samples through two flops, for the status until the first snapshot after both resets"
 
 # Power and IR
 [power]
