@@ -17,7 +17,7 @@ CLOCK_REPORTS := $(foreach mode,$(VIEW_MODES),$(addprefix clock-report-$(mode)-,
 
 .PHONY: synth floorplan pdn gpl place scan tree cts grt route eco eco-repair final gds views scan-sim ci-flow clean-flow test model \
   four-state key-row-check signoff signoff-run vt-share floorplan-rules chain-rules scan-sim-final ir-check scan-en-check \
-  $(CLOCK_REPORTS) hold-cells hold-causes release layout-image ring-status-sim
+  $(CLOCK_REPORTS) hold-cells hold-causes release layout-image ring-status-sim shift-group-check
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -197,6 +197,11 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
+# The delivered shift constraints add the relation between stagger groups for the top.
+$(VIEWS_DIR)/shift.sdc: constraints/shift.sdc constraints/shift_groups.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
 $(VIEWS_DIR)/scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
@@ -233,7 +238,7 @@ views-commit: $(COMMITTED_VIEWS)
 # Each check is a target of its own, so make -k runs every one and the
 # target fails at the end if any one failed.
 SIGNOFF_CHECKS := signoff-run $(CLOCK_REPORTS) vt-share floorplan-rules chain-rules \
-  scan-sim-final four-state key-row-check ring-status-sim ir-check scan-en-check \
+  scan-sim-final four-state key-row-check ring-status-sim shift-group-check ir-check scan-en-check \
   hold-cells abstract-check
 
 signoff: gds views $(CURDIR)/build/macro_views/fakeram7_64x256.lib
@@ -324,6 +329,10 @@ ring-status-sim:
 	  rtl/mrg_clock_gate.sv rtl/mrg_ring.sv tb/kit_cell_models.sv tb/ring_status_tb.sv
 	vvp -n $(BUILD_DIR)/ring_status/sim.vvp | tee $(BUILD_DIR)/ring_status/sim.log
 	grep -q '^RING STATUS PASS' $(BUILD_DIR)/ring_status/sim.log
+
+# shift constraints between stagger groups, on a two-flop link for each pair of groups
+shift-group-check: $(VIEWS_DIR)/shift.sdc
+	SDC=$(VIEWS_DIR)/shift.sdc WORK_DIR=$(BUILD_DIR)/shift_group_check sta -no_init -no_splash -exit scripts/shift_group_check.tcl
 
 # one read a cycle on each key-bank row, over the bench runs
 key-row-check:

@@ -3,7 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Shift clocks
-# The test controller staggers the four group clocks by 1 ns, so any path between groups is a hold check against that offset.
+# The test controller staggers the four group clocks by 1 ns. The block has no path between groups, and
+# shift_groups.sdc, which the delivered shift constraints add, makes any such path a hold check against the offset.
 foreach group {0 1 2 3} {
     set rise [expr {$group * 1000}]
     create_clock -name clk_shift$group -period 10000 -waveform [list $rise [expr {$rise + 5000}]] [get_ports clk_shift$group]
