@@ -12,8 +12,10 @@ RONDAVEL-MRG interface, and the delivered views in RONDAVEL-MRG release 1.1.
 
 Figures below that follow the layout are those of run 21, the release 1.1
 build from a clean clone (runs record Release 1.1 build: the designed tree
-through sign-off), unless a row names an earlier run. Its views are
-delivered.
+through sign-off), unless a row names another run. Its views are
+delivered. The behaviour described here is that of the RTL after the mends
+that RONDAVEL-MRG release 1.1, section Mends after release 1.1, lists,
+which release 1.1's views predate.
 
 
 Clock insertion
@@ -81,10 +83,7 @@ The specification's target is 350 ps of insertion and 80 ps of skew for
 corner. In shift and capture the clock enters on ``clk_shift0`` to
 ``clk_shift3`` and passes the same group muxes, through trunks of the same
 cells as ``clk``, so the two modes read the same arrivals, 60.8 to 76.5 ps
-later than ``clk``'s at SS. Release 1.0 (run 15)
-read 286.5 to 373.1 ps with 86.7 ps of skew for ``clk`` at SS, 224.0 to
-297.3 ps and 73.4 ps at TT, 189.0 to 259.5 ps and 70.5 ps at FF, and its
-capture groups were 89.6 ps apart at SS.
+later than ``clk``'s at SS.
 
 Every Liberty abstract carries the block's tree in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` and in every arc
@@ -100,9 +99,9 @@ release 1.1's, because the latency moves with every tree: the mean arrival
 of ``clk`` at SS is 312.4 ps (release 1.0: 310.0 ps) in release 1.1.
 
 ``clk_ring`` has a tree of its own, which is not balanced to a target. The
-run 08 abstracts give its clock tree path as 142.3 to 230.9 ps at SS, 111.3
-to 181.1 ps at TT and 94.8 to 155.2 ps at FF. The ring port budgets below
-count from the mean of that tree in the same way.
+run 21 abstracts give its clock tree path, rising, as 270.7 to 303.3 ps at
+SS, 214.4 to 238.8 ps at TT and 185.0 to 205.6 ps at FF. The ring port
+budgets below count from the mean of that tree in the same way.
 
 
 Port timing
@@ -206,11 +205,11 @@ Resets
      - 2 ``clk_ring`` cycles with ``clk_ring`` running
      - the first shift or update at the fourth rising ``clk_ring`` edge
        after the rise, or the third when the rise is in step with
-       ``clk_ring``
+       ``clk_ring`` (driven from a flop on the rising ``clk_ring`` edge)
 
-At power-up both resets are asserted and ``rst_n`` must stay low until the
-ring reset has acted, which is the third rising ``clk_ring`` edge after
-``rst_ring_n`` falls. The order of release is then free. After power-up the
+At power-up both resets are asserted, ``rst_n`` no later than
+``rst_ring_n``, and ``rst_n`` must stay low until the ring reset has acted,
+which is the third rising ``clk_ring`` edge after ``rst_ring_n`` falls. The order of release is then free. After power-up the
 two resets are independent and may be used alone, in any order and in the
 middle of traffic. A core reset drops any configuration that was captured
 or being captured, and the update that carried it has cleared the load bit,
@@ -289,18 +288,18 @@ The test controller must meet these rules:
 * ``scan_en`` is 0 in functional mode.
 
 In test mode the SRAM chip enables are forced off, so the macros hold their
-outputs and take no part in shift or capture. Run 08 stitched 20,158 scan
-flops into chains of 629 to 632 flops, so a full load takes 632 shifts.
+outputs and take no part in shift or capture. Run 21 stitched 20,158 scan
+flops into chains of 629 to 630 flops, so a full load takes 630 shifts.
 
 The chain definitions are a text file, ``scan_chains.txt``, written by
 ``flow/scan_stitch.py``. Each chain is a header line, one line for each
 flop from ``scan_in`` to ``scan_out``, and ``end``::
 
-    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 632 output_parity 0
-      0 0 u_ring.config_q[4]$_SDFF_PP0_
-      1 1 u_ring.config_q[6]$_SDFF_PP0_
+    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 630 output_parity 0
+      0 0 u_ring.config_q[0]$_SDFF_PP0_
+      1 1 u_ring.config_q[111]$_SDFF_PP0_
       ...
-      631 1 u_key_store.g_bank[3].wdata_q[244]$_DFF_P_
+      629 1 u_key_store.g_bank[3].wdata_q[215]$_DFF_P_
     end
 
 A flop line gives its position, its parity and the instance name of the
@@ -315,15 +314,14 @@ Power and IR
 ============
 
 ======================================  ==========  ==========================
-Case                                    Power (mW)  Source, run 08
+Case                                    Power (mW)  Source, run 21
 ======================================  ==========  ==========================
-func, sustained workload                22.78       sign-off power check, of
-                                                    which macros 8.25 and
-                                                    clock 4.28
-func, the project's own estimate        38.15       ``scripts/ir_check.tcl``,
+func, sustained workload                34.733      sign-off power check, of
+                                                    which SRAM access 7.005
+func, the project's own estimate        42.173      ``scripts/ir_check.tcl``,
                                                     analysed at 1.25 times
-                                                    (47.68)
-shift, every scan flop toggling         15.85       ``scripts/ir_check.tcl``
+                                                    (52.716)
+shift, every scan flop toggling         15.888      ``scripts/ir_check.tcl``
 ======================================  ==========  ==========================
 
 The project's own func estimate reads higher than sign-off's, and the IR
@@ -354,16 +352,16 @@ contacts. The drop ahead of the bumps belongs to the chip, and the two add
 against the 3% per rail.
 
 ======================================  ========  ========
-Case (run 08)                           VDD       VSS
+Case (run 21)                           VDD       VSS
 ======================================  ========  ========
-func at 1.25 times the workload         0.71%     0.62%
-                                        4.98 mV   4.33 mV
-shift, every scan flop toggling         0.17%     0.14%
-                                        1.16 mV   0.95 mV
+func at 1.25 times the workload         0.904%    0.693%
+                                        6.33 mV   4.85 mV
+shift, every scan flop toggling         0.171%    0.154%
+                                        1.19 mV   1.08 mV
 ======================================  ========  ========
 
-Sign-off's own check gave 0.51% at the workload's power, against its bar of
-2.4%.
+Sign-off's own check gave 0.507% on VDD and 0.472% on VSS at the
+workload's power in run 21, against its bar of 2.4%.
 
 
 Hold margin at the top
@@ -375,11 +373,10 @@ ps in the ASAP7 notes of ``signoff help closing``). The timing ECO repairs
 hold with 5 ps of margin over its extraction. The top should time the block
 with its hold uncertainty of 8 ps on ``clk`` and with the port minimum of 0
 ps from the mean arrival. In run 21 every hold check passed at sign-off,
-with a worst hold slack of +4.3 ps (func at FF), +3.0 ps (capture at FF) and +5.6 ps (shift at FF), so the block gives the top
-about 3 ps of hold margin, under the 4 to 6 ps that flat timing may take (listed under Known weaknesses). Release 1.0 (run 15) had +5.0 ps (func at FF), +5.2 ps
-(capture at FF) and +8.0 ps (shift at FF); run 12 had +1.0 ps, and run 08
-(-9.2 ps on 16 endpoints) and run 11 (-2.3 ps in func at FF, -5.9 ps in
-capture at SS) had none.
+with a worst hold slack of +4.3 ps (func at FF), +3.0 ps (capture at FF)
+and +5.6 ps (shift at FF), so the block gives the top about 3 ps of hold
+margin, under the 4 to 6 ps that flat timing may take (listed under Known
+weaknesses).
 
 
 Known weaknesses
@@ -393,7 +390,7 @@ Known weaknesses
      - Figure
      - Cause
    * - rate on tie-rich input
-     - 33 records per 1,000 cycles (run 08 bench, ``ties``)
+     - 39 records per 1,000 cycles (run 23 bench, ``ties``)
      - long keys on common 8-byte prefixes each need a resolver pass of 5
        or 6 cycles, one pair at a time
    * - DRC coverage
@@ -414,10 +411,8 @@ Known weaknesses
        the clock buffer stage's routing took some of that back; flat timing
        at the top may read hold inside a block 4 to 6 ps worse (section
        Hold margin at the top)
-   * - surviving mutants
-     - 2 (96.7% and 95% caught, run 08)
-     - the mirrored tie-result term of the merge array can be stuck at
-       zero unseen, because the resolver always sends the lower run first,
-       and the first flop of the ring's core-in-reset synchronizer can be
-       clocked on the falling ring edge unseen, because that moves the
-       status bit by only half a ring cycle
+   * - surviving mutant
+     - 1 (96.7% and 100% caught, run 23)
+     - the first flop of the ring's core-in-reset synchronizer can be
+       clocked on the falling ring edge unseen, because the ring uses that
+       bit only until the first status snapshot after both resets

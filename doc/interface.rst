@@ -157,6 +157,10 @@ Transfers
 A beat transfers at a rising ``clk`` edge where valid and ready are both
 high. Neither ready depends on the valid of the same cycle.
 
+How long ingest waits for a bank and how long a job takes are free. On
+legal input every beat offered with a credit is accepted, and every job
+whose markers have all arrived ends, while the write DMA keeps taking beats.
+
 The read DMA may raise ``rd_valid`` without waiting for ``rd_ready``, and
 may change or withdraw a beat that has not yet transferred. The engine takes
 only what it samples at a transfer edge.
@@ -188,9 +192,11 @@ Credits
 
 After a core reset the read DMA holds 5 credits for each run. It spends one
 on each beat of that run, records and markers alike, and must not send a
-beat for a run that has no credit. The engine returns a credit for each
-queue entry that leaves. A record's credit comes back when it wins the merge,
-and a marker's credit at the end of its job.
+beat for a run that has no credit. A returned credit can be spent from the
+next cycle on, so the first beat on it transfers at the edge after the one
+that samples ``rd_credit_valid``, at the earliest. The engine returns a
+credit for each queue entry that leaves. A record's credit comes back when
+it wins the merge, and a marker's credit at the end of its job.
 
 ``rd_credit_valid`` is high for one cycle for each credit, with
 ``rd_credit_run`` naming the run. At most one credit is returned a cycle.
@@ -292,8 +298,12 @@ Bit    Name            Set when
 3                      always zero
 =====  ==============  ===================================================
 
-Each status bit reaches the ring through a two-flop synchronizer, so an
-update edge writes the core's state as of about two ring cycles earlier.
+The core takes all three bits together into a snapshot at one ``clk``
+edge 2.4 to 4.7 ns after each ring edge, and an update edge writes the core's
+state as sampled at a ``clk`` edge 2.4 to 4.7 ns after the ring edge before
+it, so 5.3 to 7.6 ns before the update. The status is therefore always one
+state that the core had, never a mixture of two. Armed and busy read zero
+while the core is in reset.
 
 Loading a job
 -------------
@@ -302,9 +312,12 @@ The host shifts in the word with the load bit set and pulses
 ``ring_update``. If the load bit is set, the engine captures bits 477:5 into
 its pending copy at most 4.7 ns after the update edge and arms the next job,
 or cancels a waiting one when the run mask is zero. The host may shift again
-from the next ring edge. A job starts as soon as no
-job is running, so an engine that was idle shows busy, and one that was
-running shows armed, once the capture has reached the status field.
+from the next ring edge. A job starts as soon as no job is running, so an
+engine that was idle shows busy, and one that was running shows armed, once
+the capture has reached the status field. A job starts within two ``clk``
+cycles of its capture, or of the end of the job before it, and ends within
+two ``clk`` cycles of the later of its end-of-merge beat's transfer and its
+last marker credit.
 
 Reading the status
 ------------------
@@ -335,8 +348,9 @@ which ``rst_n`` is sampled high. Ring edges are counted from the rise of
      - During reset
      - First access after
    * - ``rst_n``
-     - 4 ``clk`` cycles, with ``clk`` running. At power-up, also until the
-       third rising ``clk_ring`` edge after ``rst_ring_n`` falls
+     - 4 ``clk`` cycles, with ``clk`` running. At power-up, low no later
+       than ``rst_ring_n`` and until the third rising ``clk_ring`` edge
+       after ``rst_ring_n`` falls
      - ``rd_ready``, ``rd_credit_valid`` and ``wr_valid`` are low from the
        moment ``rst_n`` falls, so no transfer completes and no credit is
        returned. A ring update is not captured
@@ -348,8 +362,9 @@ which ``rst_n`` is sampled high. Ring edges are counted from the rise of
      - the register takes the default word at the second edge after the
        first one that samples ``rst_ring_n`` low. The host must not shift
        or update while ``rst_ring_n`` is low
-     - if ``rst_ring_n`` rises in step with ``clk_ring``, the first shift or
-       update is taken at the third rising edge after the rise. If it rises
+     - if ``rst_ring_n`` rises in step with ``clk_ring`` (driven from a flop
+       on the rising ``clk_ring`` edge), the first shift or update is taken
+       at the third rising edge after the rise. If it rises
        asynchronously, the synchronizer may take one more edge, so the host
        must allow four edges and shift or update no earlier than the
        fourth
@@ -364,16 +379,22 @@ An update clears the load bit at the update edge, so when a core reset has
 lost a capture, or refused an update, the host must shift the whole word in
 again with load set before the next update.
 
-The power-up rule for ``rst_n`` is there because the ring's update request
+The power-up rule for ``rst_n`` has two reasons. The ring's update request
 flop has no defined value until the ring reset acts. In silicon the flop
 clears at the first ring edge and the core ignores a request that is high
-when it leaves reset, so the rule only removes an unknown from four-state
-simulation and costs nothing at power-up. A later core reset on its own
+when it leaves reset, so for the request the rule only removes an unknown
+from four-state simulation. The status snapshot has no defined value until
+the core takes its first one after the ring reset, in silicon as well. When
+the ring sees both resets at one edge, an update writes core in reset with
+armed and busy clear until that first snapshot, and the overlap of the two
+resets at power-up is what makes sure of it. A later core reset on its own
 needs only its 4 ``clk`` cycles.
 
 A ring reset changes only the ring register and the update request. It
 does not arm a job or change the pending or active copy, so a running
-job continues.
+job continues. The core takes no status snapshot while the ring is in
+reset, so the first update after a ring reset may write the state from
+before it.
 
 
 Where requests meet
@@ -423,8 +444,9 @@ Where requests meet
        set for the new one
    * - an update during a core reset, or one whose request is still high
        when the core leaves reset
-     - it is not captured. The status shows core in reset and armed
-       clear. The update cleared the load bit, so after the reset the host
+     - it is not captured. The status shows core in reset only for a
+       reset that is still asserted when the core takes its snapshot after
+       a ring edge, so a reset shorter than a ring cycle may not show. The update cleared the load bit, so after the reset the host
        shifts the whole word in again with load set, then updates
    * - a core reset during the ring-to-core transfer
      - the capture is lost or dropped, because armed clears. The update
@@ -432,9 +454,17 @@ Where requests meet
        word in again with load set, then updates
    * - a ring reset during the ring-to-core transfer
      - the core either captures the complete word or captures nothing,
-       never a mixture. The host reads the status to find out which
+       never a mixture. The status tells which as in Loading a job, unless
+       the captured job has already ended by the status read. Armed and
+       busy are then clear either way, and the job's end-of-merge beat
+       tells the two apart
    * - a ring reset during a job
-     - the job continues. Pending copy and armed are unchanged
+     - the job continues. Pending copy and armed are unchanged, and the
+       first update after the reset may write the status from before it
+   * - an update while the core's state changes, such as a job ending and
+       the next starting one cycle later
+     - the status is the state of one ``clk`` edge, never a mixture of the
+       states before and after
    * - ``ring_shift`` and ``ring_update`` at one edge
      - the update is taken and the register does not shift
    * - ``rst_n`` low while ``rd_valid`` is high

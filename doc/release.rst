@@ -32,6 +32,28 @@ run 15 built it with ``make signoff THREADS=8`` in a clean clone of that
 commit. It met every sign-off check but missed the clock
 targets at SS (373.1 ps and 86.7 ps, capture groups 89.6 ps apart).
 
+Mends after release 1.1
+=======================
+
+The RTL and constraints after release 1.1 carry three mends, which release
+1.2 will deliver once its layout is built and signed off (runs record
+Release 1.2 mends):
+
+* A tie is applied in the cycle its second key returns, so it costs 5
+  cycles across key rows and 6 within one row, as RONDAVEL-MRG
+  specification, section Tie resolver, gives. In release 1.1 it costs 6
+  and 7.
+* The status field crosses into the ring as one snapshot of core in reset,
+  busy and armed, so an update never writes a mixture of two states. In
+  release 1.1 each bit has its own synchronizer, and a job end followed by
+  the next start can show 000 or a late armed.
+* The delivered shift constraints make every path from an earlier stagger
+  group to a later one a hold check against the 1 ns offset. In release
+  1.1 such a path passes as a 1 ns setup.
+
+Release 1.1's views and layout predate all three.
+
+
 Design and outline
 ==================
 
@@ -237,6 +259,6 @@ Open items
      - 2,132 cells stand on functional data (run-queue entries 751, ``u_ingest`` 649, ``u_ring`` 385), which run 14 traced to flop-to-flop moves whose flops hang on different leaves; the tree's skew fell from 86.7 to 31.6 ps at SS, but the cells fell only from 3.16% to 2.96%; before the repairs, 803 of the func endpoints outside the SRAM inputs start at input ports (780 ``rd_data``, whose minimum input delay is 0), and 700 of the capture endpoints run across scan groups, whose capture clocks share no path (runs record Release 1.1 from a fresh clone)
 
 The known weaknesses that stay (tie-rich rate, DRC window sample,
-typical-only SRAM views, two surviving mutants and the hold margin left
+typical-only SRAM views, surviving mutants and the hold margin left
 for flat timing at the top) are listed with their figures in RONDAVEL-MRG
 integration notes, section Known weaknesses.

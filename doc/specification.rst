@@ -488,8 +488,18 @@ copy. Each job runs with its level flag and snapshots, and the host can
 load job N+1 while job N runs. An empty active run mask means the engine is
 idle and no end-of-merge beat is sent.
 
-The status field returns armed, busy (a job is running) and core-in-reset,
-each through a two-flop synchronizer on ``clk_ring``.
+The status field returns armed, busy (a job is running) and core-in-reset
+as one snapshot, so an update never writes a mixture of two states. The ring
+toggles a flop at every ring edge. The core synchronizes the toggle and, at
+each change, loads core-in-reset, running and armed together into a
+snapshot register, which therefore changes only 2.4 to 4.7 ns after a ring
+edge and holds until after the next one. An update reads that snapshot
+without a synchronizer, as the core reads the held ring word at a capture,
+and clears armed and busy when the snapshot shows the core in reset. The
+snapshot flops have no core reset, because a reset must not change the
+snapshot while the ring reads it. Until the core has taken a snapshot after
+both resets, the ring writes core-in-reset from its own synchronizer, with
+armed and busy clear.
 
 
 Errors
@@ -568,16 +578,19 @@ synchronizer flop may miss that edge, which costs one more edge.
 The two resets are independent and may overlap in any order, with one
 exception at power-up. Until the ring reset has acted, at the third rising
 ``clk_ring`` edge after ``rst_ring_n`` falls, the update request flop of the
-ring has no defined value, so ``rst_n`` must stay low until then. In silicon
-that flop clears at the first ring edge, and the history flop ignores a
-request that is high at release, so the rule only removes an unknown from
-the four-state simulation and costs nothing at power-up. A later core reset
-on its own needs only its minimum of four ``clk`` cycles.
+ring has no defined value, so ``rst_n`` must be low from the fall of
+``rst_ring_n`` until then. In silicon that flop clears at the first ring edge, and the
+history flop ignores a request that is high at release. The status snapshot
+has no defined value before the core's first snapshot, in silicon too, and
+the overlap of the two resets is what makes the ring write core-in-reset
+until then. A later core reset on its own needs only its minimum of four
+``clk`` cycles.
 
 The update request synchronizer in the core runs through a core reset. The
 history flop of its edge detector is set by the reset, so a request that is
 still high when the core leaves reset is not taken, and an update during
-a core reset is refused. The status field shows core-in-reset and armed
+a core reset is refused. The status field shows core-in-reset for a reset
+that is still asserted when the core takes a snapshot, with armed and busy
 clear. The update has cleared the load bit, so after the reset the host
 must shift the whole word in again with load set before it updates.
 
@@ -1078,10 +1091,15 @@ reach 0.85 records per cycle. The workload uses all 12 runs, key lengths
 uniform from 1 to 32 bytes of random bytes, one record in 64 a second version
 of a key in another run, eight snapshots, the level flag clear, the write
 DMA always ready, and credits answered 2 to 12 cycles after they are
-returned. The testbench counts records merged per 1,000 cycles from the first
-accepted beat to the end-of-merge beat, prints it as
-``FIGURE records_per_kcycle N`` and also prints the cycles lost to each stall
-cause. The workload runs fail below 850.
+returned. The read DMA sends for the run whose credit became usable first,
+the first five beats of each run in any order. The testbench counts records
+merged per 1,000 cycles from the first accepted beat to the end-of-merge
+beat, prints it as ``FIGURE records_per_kcycle N`` and also prints the
+cycles lost to each stall cause. The workload runs fail below 850.
+
+850 holds for every 2,400-record workload run, and, with every credit
+answered after 12 cycles, for the mean of several runs. A single such run
+can read up to 1% lower.
 
 These figures come from the bench on the RTL, run under ``signoff run
 --only lock,design,bench,coverage,mutants`` at ``RUNS = 12``.
@@ -1096,21 +1114,22 @@ These figures come from the bench on the RTL, run under ``signoff run
      - Records per 1,000 cycles
    * - ``workload``
      - 2,400
-     - 2,763
-     - 868
+     - 2,715
+     - 883
    * - ``workload_slow_credits`` (every credit answered after 12 cycles)
      - 2,400
-     - 2,772
-     - 865
+     - 2,758
+     - 870
    * - ``ties``
      - 336
-     - 10,177
-     - 33
+     - 8,612
+     - 39
 
-At 16 runs the same bench gave 917 and 921 for the two workload runs. The
-margin over 850 is small at 12 runs. In the ``workload`` run the bench
-counts 163 cycles with ``rd_valid`` high and ``rd_ready`` low, 123 cycles
-with a run of the mask starved and 290 cycles without output and without a
+Built with ``RUNS = 16`` and run with 16 engine runs, the bench gives 873
+and 870 for the two workload runs on the same 12-run case. The margin over
+850 is small at 12 runs. In the ``workload`` run the bench
+counts 170 cycles with ``rd_valid`` high and ``rd_ready`` low, 90 cycles
+with a run of the mask starved and 252 cycles without output and without a
 cause at the ports (ties, fetch). The causes overlap, and the losses come
 from:
 
@@ -1130,7 +1149,7 @@ from:
 
 The ``ties`` case holds long keys on common 8-byte prefixes. Each long key
 shared across runs costs one resolver pass for each tied pair, 5 or 6
-cycles, and pairs are settled one at a time, so the rate falls to 33.
+cycles, and pairs are settled one at a time, so the rate falls to 39.
 Slower credit answers or skewed runs also lower the rate.
 
 Power and IR
@@ -1157,31 +1176,37 @@ counting it twice.
 Verification status
 ===================
 
-The self-checking bench has ten runs (``workload``, ``workload_slow_credits``,
-``ties``, ``versions``, ``backpressure``, ``empty_runs``, ``jobs``,
-``core_reset``, ``ring_reset`` and ``both_resets``). All of them pass on the
-RTL at ``RUNS = 12`` under ``signoff run --only
-lock,design,bench,coverage,mutants``. The same run gives these figures.
+The self-checking bench has eleven runs (``workload``,
+``workload_slow_credits``, ``ties``, ``tie_latency``, ``versions``,
+``backpressure``, ``empty_runs``, ``jobs``, ``core_reset``, ``ring_reset`` and
+``both_resets``). All of them pass on the RTL at ``RUNS = 12`` under
+``signoff run --only lock,design,bench,coverage,mutants``. The same run gives
+these figures.
 
 =================================  ==============================
 Measure                            Result
 =================================  ==============================
-line coverage                      100% (529 of 529)
-branch coverage                    98% (150 of 153)
+line coverage                      100% (549 of 549)
+branch coverage                    98% (157 of 160)
 mutants caught, all                29 of 30
-mutants caught, control            19 of 20
+mutants caught, control            20 of 20
 =================================  ==============================
+
+``tie_latency`` runs each tie of the Tie resolver section beside the same
+job without it, for runs in two rows and in one row, with all beats waiting
+and with one run starved, and requires the cost of 5 and 6 cycles. The ring
+block has a simulation of its own (``make ring-status-sim``), in which one
+status path arrives up to a core cycle later than the others, over 500 ring
+phases, and every status that an update writes must be one that the core
+had.
 
 The four-state script (``scripts/four_state_sim.py``) passes under the
 power-up rule. With the ring reset at its minimum, a core release at 29.4 ns
 passes, and a release at 4.7 ns, before the ring reset has acted, shows five
 unknown outputs. All of these are RTL results.
 
-Two mutants survive, and we keep them as known weaknesses:
-
-* The merge array's term that writes a tie result with the runs mirrored
-  (``tie_a`` above ``tie_b``) can be stuck at zero unseen, because the
-  resolver always sends the lower run as ``tie_a``.
-* The first flop of the core-in-reset synchronizer in the ring can be
-  clocked on the falling ring edge unseen, because that only moves the
-  status bit by half a ring cycle.
+One mutant survives, and we keep it as a known weakness. The first flop of
+the core-in-reset synchronizer in the ring can be clocked on the falling
+ring edge unseen, because the ring uses that bit only until the first status
+snapshot after both resets, and half a ring cycle there changes no status
+that the bench reads.

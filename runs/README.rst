@@ -227,6 +227,15 @@ the stage was not reached.
      - 0
      - 0 router markers, deck clean
      - 14,766
+   * - `Release 1.2 mends <23_release_1_2_mends.rst>`_
+     - d335551
+     - bench, ring status simulation, shift group check; global placement of a copy with the new tie logic
+     - -21.4 (global placement)
+     - -77.7
+     - \-
+     - \-
+     - \-
+     - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868

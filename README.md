@@ -19,6 +19,24 @@ hidden.
 
 ## Status
 
+**Release 1.2 is open.** The RTL and constraints at this commit carry three
+mends of release 1.1 ([record 23](runs/23_release_1_2_mends.rst), [release
+page](doc/release.rst), section Mends after release 1.1): a tie costs 5
+cycles across key rows and 6 within one row, as the specification's tie
+schedule gives (6 and 7 before); the status field crosses into the ring as
+one snapshot, so an update never writes a mixture of two states; and the
+delivered shift constraints make every path from an earlier stagger group to
+a later one a hold check against the 1 ns offset. On this RTL the bench,
+coverage and mutants pass under `signoff run --only
+lock,design,bench,coverage,mutants` (workload 883, 870 with 12-cycle credits,
+39 tie-rich; 100% lines, 98.1% branches, mutants 96.7% and 100%), and the
+new ring status simulation and shift group check pass, each after failing
+on release 1.1. The layout of this RTL has not been built to the end and
+signed off: the committed views are release 1.1's, so `make signoff` at this
+commit fails sign-off's rebuilt check until release 1.2's views replace
+them, and sign-off's crossing check has not yet judged the new status
+crossing. The documents describe the mended design.
+
 **Release 1.1 is commit d90b8f6.** Run 22 built it from a fresh clone of
 that commit with an empty build folder: one `make -j4 signoff THREADS=12`
 (every stage from synthesis to the final database, the GDS and the views,
@@ -57,15 +75,18 @@ it missed the clock targets at SS.
 
 **RTL freeze.** The RTL is frozen from commit 17f74ea on. The outline that
 53% starting utilization gives is a die of **263.088 x 178.200 um, 46,882.28
-um2** (core 254.448 x 169.56 um, 4.32 um margin). No RTL change was made
-since.
+um2** (core 254.448 x 169.56 um, 4.32 um margin). The only RTL changes since
+are the tie and status mends of release 1.2 (commits 57f5a36 and 6f0aee6),
+within the same outline.
 
 Flat timing across a hierarchy does not apply: the block is one flat
 partition with no hardened sub-blocks, so sign-off's own timing is the flat
 timing.
 
-Figures below come from run 21 and equal run 22's, the release build on
-the same final layout (see the status above), where the row names it, and from an earlier run where it says so.
+Figures below are release 1.1's. They come from run 21 and equal run 22's,
+the release build on the same final layout (see the status above), where
+the row names it, and from an earlier run where it says so. The bench and
+mutant figures of this commit's RTL are in the status above.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -122,14 +143,16 @@ runs to survive a fresh clone.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks in `.ci/run`: lock, design, bench, coverage and mutants by `signoff`, the key-bank row check, the model's checks, the four-state simulation, the flow through placement and scan stitching with the floorplan and chain rules, the shift simulation, and `signoff run --early` on the stitched database |
+| `make test` | the landing checks in `.ci/run`: lock, design, bench, coverage and mutants by `signoff`, the key-bank row check, the model's checks, the four-state simulation, the ring status simulation, the shift group check, the flow through placement and scan stitching with the floorplan and chain rules, the shift simulation, and `signoff run --early` on the stitched database |
 | `make synth floorplan pdn gpl place scan tree cts grt route eco-repair eco final gds views` | the flow stage by stage, each saving its database in `build/rondavel_mrg/` |
-| `make signoff` | rebuilds what is out of date, then runs the whole `signoff run` and the project's own checks (clock report per mode and corner, SLVT share, floorplan and chain rules, shift simulation of the final netlist, four-state, key-bank row check, IR in both workloads with maps, scan_en timing and the shift-capture-shift simulation, hold cells by class, the abstract check); every check runs, and the target fails if any one failed |
+| `make signoff` | rebuilds what is out of date, then runs the whole `signoff run` and the project's own checks (clock report per mode and corner, SLVT share, floorplan and chain rules, shift simulation of the final netlist, four-state, key-bank row check, ring status simulation, shift group check, IR in both workloads with maps, scan_en timing and the shift-capture-shift simulation, hold cells by class, the abstract check); every check runs, and the target fails if any one failed |
 | `make release` | `signoff run --release` after the views, in its own folder |
 | `make eco` | the timing ECO on the routed database, in the chain to the final database (`ECO=0` leaves it out), in three stages. `make eco-repair` (`flow/eco_timing.tcl`) extracts the layout, sizes the clock leaf buffers whose pin slew at TT or insertion at SS passes its target (gate copies are listed and left, unless `LEAF_SPLITS=1` splits their leaves), repairs slew with the test enables freed, setup by sizing, and hold in func, shift and capture at SS and FF, to `8_2_eco_placed.odb`; `flow/eco_route.tcl` then routes every signal net again from its global route, extracts and times the result (`8_2_eco.odb`, summary `reports/8_2_eco_timing.txt`). `flow/eco_clock_buffers.tcl` gives each clock pin over 59.5 ps at TT (sign-off allows 60 ps) a buffer at its far cluster or beside its driver, gives each net with input pins over the slew limit on the ECO's extraction a buffer at the median of those pins, repairs hold, routes every signal net again from its global route and extracts the result (`8_3_eco_clock.odb`, `reports/8_3_eco_clock.txt`). `flow/eco_vt.tcl` swaps logic cells on the paths under the setup margin to SLVT, the drivers of pins over the slew limit too, on that extraction; the swaps keep every outline and pin, so nothing is routed again (`8_3_eco_vt.odb`, `reports/8_3_eco_vt.txt`) |
 | `make scan-sim` | flushes patterns through all 32 chains of the stitched netlist in Icarus |
 | `make model` | the reference model's checks and a check that the committed bench cases equal a fresh generation |
 | `make four-state` | the four-state reset simulation in Icarus |
+| `make ring-status-sim` | the ring block alone in Icarus, over 500 ring phases with one status path delayed against the others; every status an update writes must be a state the core had |
+| `make shift-group-check` | the delivered shift constraints on one scan link for each pair of stagger groups: hold must fail by the offset from an earlier group to a later one and pass the other way |
 | `make hold-causes` | a diagnostic, not a check: the hold endpoints under the repair margin by kind of path (SRAM input, input port, same or different scan group) on the databases that the func and capture hold repairs read |
 
 `make test` took 36 minutes on commit 25c2619 from a clean clone as CI runs it (empty home, `CI=true`), beside run 21's checks on 15 cores: 11 passed, 0 failed. In run 22 at 12 threads (a fresh clone, `make -j4 signoff THREADS=12`), the flow took 4 h 31 min from synthesis to the GDS (the timing ECO 57 min, the clock buffer stage 54 min), the views 15 min and the sign-off run with the project's checks 49 min; 5 h 35 min in all.
