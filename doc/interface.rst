@@ -299,11 +299,11 @@ Bit    Name            Set when
 =====  ==============  ===================================================
 
 The core takes all three bits together into a snapshot at one ``clk``
-edge 2.4 to 4.7 ns after each ring edge, and an update edge writes the core's
-state as sampled at a ``clk`` edge 2.4 to 4.7 ns after the ring edge before
-it, so 5.3 to 7.6 ns before the update. The status is therefore always one
-state that the core had, never a mixture of two. Armed and busy read zero
-while the core is in reset.
+edge 2.4 to 4.7 ns after each ring edge. An update edge writes the core's
+state as sampled for the snapshot after the ring edge before it, 5.3 to
+7.6 ns before the update, so the status is always one state that the core
+had, never a mixture of two. Armed and busy read zero while the core is in
+reset.
 
 Loading a job
 -------------
