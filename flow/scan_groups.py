@@ -204,13 +204,21 @@ for unit in held:
 # Quadrant split
 # Every macro takes the group of its quadrant, and the units that drive its
 # inputs follow it. That shifts the cuts a little, so we repeat until the
-# macros stay in their quadrants.
+# macros stay in their quadrants. A macro whose centre lies within that shift
+# of a cut can send its units across and back at every pass, so when an
+# assignment comes round again we keep the one that gave the current cuts.
 macro_group = {}
+assignments = []
+alternating = False
 for _ in range(4):
     cuts = place_groups()
     placed = {macro.getId(): quadrant(centre(macro), cuts) for macro in macros}
     if placed == macro_group:
         break
+    if placed in assignments:
+        alternating = True
+        break
+    assignments.append(placed)
     macro_group = placed
     conflicts = []
     for unit in units:
@@ -343,6 +351,10 @@ lines += [
     f"{len(sram_input_units)} units, {moved_flops} moved to their macro's group ({len(moved_units)} units)",
     f"SRAM inputs behind logic  {sum(logic_driven.values())} pins "
     + " ".join(f"{name} {count}" for name, count in sorted(logic_driven.items())),
+    f"macro groups       " + ("alternated between passes, kept the assignment that gave these cuts: "
+                                 + ", ".join(f"{macro.getName()} group {macro_group[macro.getId()]}" for macro in macros
+                                             if macro_group[macro.getId()] != quadrant(centre(macro), cuts))
+                                 if alternating else "settled, every macro in its group's quadrant"),
     f"synchronizers      {sync_sources} source units of the ring-side synchronizers held in group 0",
     f"balance            {handed} scan flops handed to a neighbouring group",
     f"clock pins moved   " + " ".join(f"group {group} {rewired[group]}" for group in range(GROUPS)),
