@@ -394,8 +394,10 @@ Known weaknesses
      - long keys on common 8-byte prefixes each need a resolver pass of 5
        or 6 cycles, one pair at a time
    * - DRC coverage
-     - the deck ran on 98 of 486 windows of 10 um (run 08)
-     - sign-off samples a fifth of the windows on a die of this size
+     - the deck runs on 98 of the 486 windows of 10 um (run 08's report;
+       run 21's die is the same, and sign-off checks a fifth of the
+       windows of any die over 36)
+     - sign-off samples the windows on a die of this size
    * - SRAM timing
      - 10% derate on the macro arcs
      - the platform gives typical views only, so every path through a

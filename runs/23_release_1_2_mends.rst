@@ -114,10 +114,43 @@ the first flop of the ring's core-reset synchronizer, as before. The mirrored
 tie-write term no longer survives. ``make four-state``, ``make
 key-row-check`` (11 runs) and ``make model`` pass.
 
+Scan groups
+-----------
+
+The first layout run of d335551 and the landing checks on it both stopped
+in ``flow/scan_groups.py`` with ``macro groups did not settle``. Key banks
+2 and 5 sit within a micron of the quadrant split's x cut, and fixing the
+units that drive their inputs to one side moved the cut past them, so the
+assignment alternated at every pass::
+
+    iteration 0 cuts [141.02, 79.38, 100.98] ... (60162, 3) ... (60936, 2) ...
+    iteration 1 cuts [141.94, 100.31, 69.8]  ... (60162, 1) ... (60936, 0) ...
+    iteration 2 cuts [141.02, 79.38, 100.98] ... (60162, 3) ... (60936, 2) ...
+
+The placement was the same at 8 and 12 threads. Commit 725b4a3 ends the
+loop when an assignment comes round again and keeps the one that gave the
+current cuts, and the scan report says so. Where the loop settles, nothing
+changes. On this placement the groups hold 5,041, 5,041, 5,040 and 5,040
+scan flops, and banks 5 and 2 stay in groups 0 and 1, just east of the cut.
+
+Crossings
+---------
+
+Sign-off's crossing check reads the final database, so it was run once on
+the layout run's ``6_scan.odb`` of 725b4a3, through a scratch copy of the
+configuration that names that database (``signoff run ... --only
+crossings``)::
+
+    PASS  crossings    13 of 13 items passed, 157 s
+    pass synchroniser/u_ring.sample_q | 1 crossings
+    pass qualified/u_ring.snapshot_* | 5 crossings
+    pass synchroniser/u_reset_sync.u_stage2 | 1 crossings
+
+The check judges structure only, so the snapshot's stability rests on the
+ring status simulation above and on the 1,176 ps bound of func.sdc.
+
 Not yet checked
 ---------------
 
-Sign-off's crossing check runs on the final netlist only, so the new
-``qualified`` entry for the snapshot has not been judged. The layout of this
-RTL, its timing at every corner and every layout check wait for the layout
-run below.
+The layout of this RTL, its timing at every corner and every layout check
+wait for the layout run below.

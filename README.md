@@ -34,8 +34,9 @@ new ring status simulation and shift group check pass, each after failing
 on release 1.1. The layout of this RTL has not been built to the end and
 signed off: the committed views are release 1.1's, so `make signoff` at this
 commit fails sign-off's rebuilt check until release 1.2's views replace
-them, and sign-off's crossing check has not yet judged the new status
-crossing. The documents describe the mended design.
+them. Sign-off's crossing check passes on this RTL's stitched placement
+(13 of 13 items, the snapshot as qualified data). The documents describe
+the mended design.
 
 **Release 1.1 is commit d90b8f6.** Run 22 built it from a fresh clone of
 that commit with an empty build folder: one `make -j4 signoff THREADS=12`
