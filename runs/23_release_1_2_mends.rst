@@ -7,8 +7,8 @@ tear when a job ended and the next started a cycle later, and the shift
 constraints timed a path from an earlier stagger group to a later one as a
 1 ns setup instead of a hold check. Each mend has a test that fails on
 release 1.1 and passes now. This record covers the RTL, bench and
-constraint runs. The layout of the new RTL was started from a clean clone
-of d335551 and is described at the end.
+constraint runs, and the first stages of the new RTL's layout, which did
+not reach the end in this run (section Layout run).
 
 Tie cost
 --------
@@ -149,8 +149,33 @@ crossings``)::
 The check judges structure only, so the snapshot's stability rests on the
 ring status simulation above and on the 1,176 ps bound of func.sdc.
 
-Not yet checked
----------------
+Layout run
+----------
 
-The layout of this RTL, its timing at every corner and every layout check
-wait for the layout run below.
+``make -j4 signoff THREADS=12`` ran in a clean clone of d335551 with an
+empty build folder from 19:51. It stopped in the scan-group step (section
+Scan groups), and after the clone was advanced to 725b4a3 it went on from
+that step at 20:32. It had not finished when this record was written, and
+it was stopped there. Figures are func setup at SS and the worst hold of
+the stage's modes, from the stages' own reports:
+
+=================================  ==========  ==========  =========================
+Stage                              Setup WNS   Hold WNS    Other
+=================================  ==========  ==========  =========================
+global placement, ideal clocks     -14.1 ps    \-          TNS -73.9 ps
+detailed placement, ideal clocks   +3.7 ps     -14.9 ps    before any hold repair
+tree repair (``7_2_repair``)       +0.4 ps     +9.8 ps
+hold in shift, capture and func    +0.4 ps     +10.0 ps    every mode at 10 ps or more
+routing stage (``8_1_grt``)        +18.7 ps    +0.6 ps     overflow 0, 42 pins over
+                                                           the slew limit
+detailed route (``8_route``)       \-          \-          0 violations at 23:14
+timing ECO, extracted input        +0.1 ps     -24.1 ps    hold at capture SS, 104
+                                                           pins over the slew limit
+timing ECO, after its repairs      +14.4 ps    +5.0 ps     0 pins over the slew
+                                                           limit, before its routing
+=================================  ==========  ==========  =========================
+
+Release 1.1's run 21 read -14.3 ps of setup and 175 pins over the slew limit
+at the same input of the timing ECO. The stages after the timing ECO's
+routing (clock buffer stage, Vt stage, final database, views) and the whole
+sign-off run did not run on this RTL.

@@ -228,13 +228,13 @@ the stage was not reached.
      - 0 router markers, deck clean
      - 14,766
    * - `Release 1.2 mends <23_release_1_2_mends.rst>`_
-     - d335551
-     - bench, ring status simulation, shift group check; global placement of a copy with the new tie logic
-     - -21.4 (global placement)
-     - -77.7
-     - \-
-     - \-
-     - \-
+     - d335551, 725b4a3
+     - bench, ring status simulation, shift group check; layout to the timing ECO's repairs (8_2_eco_placed)
+     - +14.4
+     - 0
+     - +5.0
+     - 0
+     - 0 after detailed route
      - \-
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only

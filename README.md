@@ -32,7 +32,11 @@ lock,design,bench,coverage,mutants` (workload 883, 870 with 12-cycle credits,
 39 tie-rich; 100% lines, 98.1% branches, mutants 96.7% and 100%), and the
 new ring status simulation and shift group check pass, each after failing
 on release 1.1. The layout of this RTL has not been built to the end and
-signed off: the committed views are release 1.1's, so `make signoff` at this
+signed off. Its first layout run went as far as the timing ECO, with 0
+routing violations after detailed routing and, after the ECO's repairs,
++14.4 ps of setup at SS, +5.0 ps of hold and no pin over the slew limit
+(record 23); the clock buffer stage, the Vt stage, the views and sign-off
+did not run. The committed views are release 1.1's, so `make signoff` at this
 commit fails sign-off's rebuilt check until release 1.2's views replace
 them. Sign-off's crossing check passes on this RTL's stitched placement
 (13 of 13 items, the snapshot as qualified data). The documents describe
