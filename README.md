@@ -26,7 +26,10 @@ cycles across key rows and 6 within one row, as the specification's tie
 schedule gives (6 and 7 before); the status field crosses into the ring as
 one snapshot, so an update never writes a mixture of two states; and the
 delivered shift constraints make every path from an earlier stagger group to
-a later one a hold check against the 1 ns offset. On this RTL the bench,
+a later one a hold check against the 1 ns offset (the relation is in
+`constraints/shift_groups.sdc`, which sign-off's own shift mode does not
+read, because the block has no such path and sign-off fails an exception
+that matches none). On this RTL the bench,
 coverage and mutants pass under `signoff run --only
 lock,design,bench,coverage,mutants` (workload 883, 870 with 12-cycle credits,
 39 tie-rich; 100% lines, 98.1% branches, mutants 96.7% and 100%), and the
@@ -160,7 +163,7 @@ runs to survive a fresh clone.
 | `make shift-group-check` | the delivered shift constraints on one scan link for each pair of stagger groups: hold must fail by the offset from an earlier group to a later one and pass the other way |
 | `make hold-causes` | a diagnostic, not a check: the hold endpoints under the repair margin by kind of path (SRAM input, input port, same or different scan group) on the databases that the func and capture hold repairs read |
 
-`make test` took 36 minutes on commit 25c2619 from a clean clone as CI runs it (empty home, `CI=true`), beside run 21's checks on 15 cores: 11 passed, 0 failed. In run 22 at 12 threads (a fresh clone, `make -j4 signoff THREADS=12`), the flow took 4 h 31 min from synthesis to the GDS (the timing ECO 57 min, the clock buffer stage 54 min), the views 15 min and the sign-off run with the project's checks 49 min; 5 h 35 min in all.
+`make test` took 46 minutes on commit 725b4a3 from a clean clone as CI runs it (empty home, `CI=true`), beside a layout run on 15 cores: 13 passed, 0 failed. In run 22 at 12 threads (a fresh clone, `make -j4 signoff THREADS=12`), the flow took 4 h 31 min from synthesis to the GDS (the timing ECO 57 min, the clock buffer stage 54 min), the views 15 min and the sign-off run with the project's checks 49 min; 5 h 35 min in all.
 
 ## Layout of the repository
 
