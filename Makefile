@@ -171,8 +171,8 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.def $(STAGE_COMMON) flow/gds.py
 # the SDC's driving cells at the inputs. Each mode then has a session of its
 # own at each corner, which reads both.
 $(VIEWS_DIR)/$(DESIGN)_%.spef $(BUILD_DIR)/views_work/port_slews_%.tcl &: $(BUILD_DIR)/9_final.odb \
-    $(wildcard constraints/*.sdc) $(STAGE_COMMON) flow/views.tcl
-	VIEW_CORNER=$* $(OPENROAD) -log $(LOGS_DIR)/9_3_parasitics_$*.log flow/views.tcl
+    $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(STAGE_COMMON) flow/views.tcl
+	VIEW_MODES="$(VIEW_MODES)" VIEW_CORNER=$* $(OPENROAD) -log $(LOGS_DIR)/9_3_parasitics_$*.log flow/views.tcl
 
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views_work/port_slews_$(corner).tcl)
 

@@ -72,8 +72,10 @@ if {$parasitics eq "placement"} {
 # the corner's first session measures. The modes must drive alike.
 if {$mode eq ""} {
   set drives {}
-  foreach sdc_path [glob constraints/*.sdc] {
-    set sdc_file [open $sdc_path]
+  # The modes' own SDCs only: constraints/ also holds additions that only
+  # the delivered copies carry, such as the shift groups' relation.
+  foreach view_mode $::env(VIEW_MODES) {
+    set sdc_file [open constraints/$view_mode.sdc]
     lappend drives [lsearch -all -inline -regexp [split [read $sdc_file] \n] {^\s*set_driving_cell\M}]
     close $sdc_file
   }
