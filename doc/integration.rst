@@ -8,14 +8,15 @@ block, 263.088 x 178.200 um, with its own read DMA channel on the west edge,
 its own write DMA channel on the east edge and a place on the chip's control
 ring. Clock, reset, test, scan and ring pins sit together near the middle of
 the south edge, at a gap in the south macro row. Port behaviour is defined in
-RONDAVEL-MRG interface, and the delivered views in RONDAVEL-MRG release 1.1.
+RONDAVEL-MRG interface, and the views in RONDAVEL-MRG release 1.2.
 
-Figures below that follow the layout are those of run 21, the release 1.1
-build from a clean clone (runs record Release 1.1 build: the designed tree
-through sign-off), unless a row names another run. Its views are
-delivered. The behaviour described here is that of the RTL after the mends
-that RONDAVEL-MRG release 1.1, section Mends after release 1.1, lists,
-which release 1.1's views predate.
+Figures below that follow the layout are those of run 24, the release 1.2
+build (runs record Release 1.2 build: the mended RTL through sign-off),
+whose views are in ``views/``, unless a row names another run. Release 1.2
+is open: its abstracts hold ``rd_valid`` up to 10.4 ps off the block
+(section Known weaknesses). Release 1.1's views, at commit d90b8f6, predate
+the mends that RONDAVEL-MRG release 1.2, section Changes from release 1.1,
+lists; the behaviour described here is that of the mended RTL.
 
 
 Clock insertion
@@ -27,7 +28,7 @@ H-tree from the group's mux to 16 tap points over the whole core, since
 each group's flops spread over most of it, cluster buffers below the taps,
 and one gate copy or leaf buffer in front of every 16 flops or fewer
 (RONDAVEL-MRG clock tree notes). Measured from each
-clock pin on the final layout of run 21 with the views' SPEF of each
+clock pin on the final layout of run 24 with the views' SPEF of each
 corner, without OCV derates (``scripts/clock_report.tcl``, ``make
 clock-report-MODE-CORNER``):
 
@@ -44,46 +45,47 @@ clock-report-MODE-CORNER``):
    * - func
      - SS
      - ``clk``
-     - 294.9 to 326.5
-     - 31.6
-     - 312.4
+     - 308.9 to 346.5
+     - 37.6
+     - 324.8
    * - func
      - TT
      - ``clk``
-     - 229.8 to 257.0
-     - 27.2
-     - 244.0
+     - 240.4 to 273.6
+     - 33.1
+     - 254.3
    * - func
      - FF
      - ``clk``
-     - 195.4 to 221.6
-     - 26.2
-     - 208.3
+     - 204.7 to 236.0
+     - 31.4
+     - 217.5
    * - shift and capture
      - SS
      - ``clk_shift0`` to ``clk_shift3``, each
-     - 355.7 to 387.3, 360.1 to 389.0, 375.2 to 403.0, 363.0 to 389.1
-     - 31.6, 28.9, 27.9, 26.1; 47.3 between groups
-     - 374.6, 376.8, 386.5, 376.5
+     - 371.0 to 396.3, 355.9 to 389.8, 368.7 to 396.8, 364.5 to 397.4
+     - 25.3, 33.9, 28.1, 32.9; 41.5 between groups
+     - 382.9, 370.4, 379.4, 379.4
    * - shift and capture
      - TT
      - ``clk_shift0`` to ``clk_shift3``, each
-     - 279.7 to 305.5, 280.2 to 304.7, 295.3 to 320.3, 284.1 to 306.6
-     - 25.7, 24.4, 25.0, 22.5; 40.6 between groups
-     - 294.9, 294.8, 304.5, 295.1
+     - 291.6 to 312.7, 273.3 to 304.3, 286.7 to 311.9, 281.8 to 308.8
+     - 21.1, 31.0, 25.2, 27.0; 39.4 between groups
+     - 300.7, 286.9, 295.9, 294.2
    * - shift and capture
      - FF
      - ``clk_shift0`` to ``clk_shift3``, each
-     - 239.6 to 262.7, 237.9 to 261.9, 252.8 to 276.7, 241.5 to 263.3
-     - 23.2, 24.1, 23.9, 21.8; 38.8 between groups
-     - 252.9, 251.4, 261.0, 252.2
+     - 248.1 to 269.0, 230.1 to 260.0, 243.6 to 267.3, 237.9 to 262.0
+     - 20.8, 30.0, 23.8, 24.1; 38.9 between groups
+     - 257.5, 243.3, 252.1, 249.0
 
 The specification's target is 350 ps of insertion and 80 ps of skew for
-``clk``, and 80 ps between the capture groups; run 21 meets both at every
-corner. In shift and capture the clock enters on ``clk_shift0`` to
+``clk``, and 80 ps between the capture groups; run 24 meets both at every
+corner, with 3.5 ps to spare on the insertion at SS. In shift and capture the clock enters on ``clk_shift0`` to
 ``clk_shift3`` and passes the same group muxes, through trunks of the same
-cells as ``clk``, so the two modes read the same arrivals, 60.8 to 76.5 ps
-later than ``clk``'s at SS.
+cells as ``clk``, so the two modes read the same arrivals, 47.0 to 50.9 ps
+later than ``clk``'s at SS (earliest against earliest, latest against
+latest).
 
 Every Liberty abstract carries the block's tree in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` and in every arc
@@ -94,13 +96,13 @@ The top balances its own ``clk`` to this latency. The port budgets below
 count from the mean arrival at the block's registers, so the DMA registers
 that talk to an engine must be clocked as late as the engine's own
 registers, at each corner. A top that reads the abstracts gets the latency
-from them. A top balanced to release 1.0's views must be balanced again to
-release 1.1's, because the latency moves with every tree: the mean arrival
-of ``clk`` at SS is 312.4 ps (release 1.0: 310.0 ps) in release 1.1.
+from them. A top balanced to release 1.1's views must be balanced again to
+release 1.2's, because the latency moves with every tree: the mean arrival
+of ``clk`` at SS is 324.8 ps in release 1.2 (release 1.1: 312.4 ps).
 
 ``clk_ring`` has a tree of its own, which is not balanced to a target. The
-run 21 abstracts give its clock tree path, rising, as 270.7 to 303.3 ps at
-SS, 214.4 to 238.8 ps at TT and 185.0 to 205.6 ps at FF. The ring port
+run 24 abstracts give its clock tree path, rising, as 283.0 to 311.7 ps at
+SS, 224.8 to 246.2 ps at TT and 194.5 to 212.3 ps at FF. The ring port
 budgets below count from the mean of that tree in the same way.
 
 
@@ -288,18 +290,18 @@ The test controller must meet these rules:
 * ``scan_en`` is 0 in functional mode.
 
 In test mode the SRAM chip enables are forced off, so the macros hold their
-outputs and take no part in shift or capture. Run 21 stitched 20,158 scan
-flops into chains of 629 to 630 flops, so a full load takes 630 shifts.
+outputs and take no part in shift or capture. Run 24 stitched 20,162 scan
+flops into chains of 630 to 631 flops, so a full load takes 631 shifts.
 
 The chain definitions are a text file, ``scan_chains.txt``, written by
 ``flow/scan_stitch.py``. Each chain is a header line, one line for each
 flop from ``scan_in`` to ``scan_out``, and ``end``::
 
-    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 630 output_parity 0
+    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 631 output_parity 1
       0 0 u_ring.config_q[0]$_SDFF_PP0_
       1 1 u_ring.config_q[111]$_SDFF_PP0_
       ...
-      629 1 u_key_store.g_bank[3].wdata_q[215]$_DFF_P_
+      630 0 u_key_store.g_bank[3].wdata_q[252]$_DFF_P_
     end
 
 A flop line gives its position, its parity and the instance name of the
@@ -314,14 +316,14 @@ Power and IR
 ============
 
 ======================================  ==========  ==========================
-Case                                    Power (mW)  Source, run 21
+Case                                    Power (mW)  Source, run 24
 ======================================  ==========  ==========================
-func, sustained workload                34.733      sign-off power check, of
-                                                    which SRAM access 7.005
-func, the project's own estimate        42.173      ``scripts/ir_check.tcl``,
+func, sustained workload                38.615      sign-off power check, of
+                                                    which macros 8.257
+func, the project's own estimate        46.345      ``scripts/ir_check.tcl``,
                                                     analysed at 1.25 times
-                                                    (52.716)
-shift, every scan flop toggling         15.888      ``scripts/ir_check.tcl``
+                                                    (57.931)
+shift, every scan flop toggling         16.264      ``scripts/ir_check.tcl``
 ======================================  ==========  ==========================
 
 The project's own func estimate reads higher than sign-off's, and the IR
@@ -352,16 +354,16 @@ contacts. The drop ahead of the bumps belongs to the chip, and the two add
 against the 3% per rail.
 
 ======================================  ========  ========
-Case (run 21)                           VDD       VSS
+Case (run 24)                           VDD       VSS
 ======================================  ========  ========
-func at 1.25 times the workload         0.904%    0.693%
-                                        6.33 mV   4.85 mV
-shift, every scan flop toggling         0.171%    0.154%
-                                        1.19 mV   1.08 mV
+func at 1.25 times the workload         0.959%    0.851%
+                                        6.71 mV   5.96 mV
+shift, every scan flop toggling         0.172%    0.168%
+                                        1.20 mV   1.18 mV
 ======================================  ========  ========
 
-Sign-off's own check gave 0.507% on VDD and 0.472% on VSS at the
-workload's power in run 21, against its bar of 2.4%.
+Sign-off's own check gave 0.643% on VDD and 0.494% on VSS at the
+workload's power in run 24, against its bar of 2.4%.
 
 
 Hold margin at the top
@@ -372,10 +374,10 @@ the block can read a few picoseconds worse than in the block alone (4 to 6
 ps in the ASAP7 notes of ``signoff help closing``). The timing ECO repairs
 hold with 5 ps of margin over its extraction. The top should time the block
 with its hold uncertainty of 8 ps on ``clk`` and with the port minimum of 0
-ps from the mean arrival. In run 21 every hold check passed at sign-off,
-with a worst hold slack of +4.3 ps (func at FF), +3.0 ps (capture at FF)
-and +5.6 ps (shift at FF), so the block gives the top about 3 ps of hold
-margin, under the 4 to 6 ps that flat timing may take (listed under Known
+ps from the mean arrival. In run 24 every hold check passed at sign-off,
+with a worst hold slack of +4.3 ps (func at FF), +2.7 ps (capture at FF,
+``wr_ready`` into ``u_egress``) and +5.8 ps (shift at FF), so the block
+gives the top under 3 ps of hold margin, under the 4 to 6 ps that flat timing may take (listed under Known
 weaknesses).
 
 
@@ -394,27 +396,29 @@ Known weaknesses
      - long keys on common 8-byte prefixes each need a resolver pass of 5
        or 6 cycles, one pair at a time
    * - DRC coverage
-     - the deck runs on 98 of the 486 windows of 10 um (run 08's report;
-       run 21's die is the same, and sign-off checks a fifth of the
-       windows of any die over 36)
+     - the deck runs on 98 of the 486 windows of 10 um (run 24's drc
+       report)
      - sign-off samples the windows on a die of this size
    * - SRAM timing
      - 10% derate on the macro arcs
      - the platform gives typical views only, so every path through a
        macro is an estimate
-   * - clock tree slew
-     - one tree pin at 61.0 ps at TT (run 21, ``scripts/clock_slew.tcl``)
-     - the input of ``clkcluster_group2_8_0``, on the net of a ``BUFx16f``
-       tap buffer that the flow's slew repair does not make larger; the
-       register and macro clock pins reach 37.8 ps at most
+   * - port abstract of ``rd_valid``
+     - up to 10.4 ps between abstract and block at SS (run 24, ``make
+       abstract-check``), 8.7 ps at TT, 7.5 ps at FF
+     - the port's only buffer stands 64.9 um from the pin, and the
+       abstract gives that wire as a lumped 12.04 fF pin; a top that
+       times the block by its abstracts reads ``rd_valid`` hold up to 10.4
+       ps optimistic (setup up to 7.7 ps pessimistic), so it should time
+       that port flat or keep that much hold margin on it
    * - hold margin for flat timing
-     - +3.0 ps (capture at FF, run 21)
+     - +2.7 ps (capture at FF, run 24)
      - the timing ECO repairs hold to 5 ps over its own extraction, and
        the clock buffer stage's routing took some of that back; flat timing
        at the top may read hold inside a block 4 to 6 ps worse (section
        Hold margin at the top)
    * - surviving mutant
-     - 1 (96.7% and 100% caught, run 23)
+     - 1 (96.7% and 100% caught, runs 23 and 24)
      - the first flop of the ring's core-in-reset synchronizer can be
        clocked on the falling ring edge unseen, because the ring uses that
        bit only until the first status snapshot after both resets

@@ -391,30 +391,32 @@ per rail with ``scripts/ir_map.py``, also when a rail fails. Each 1 um bin
 shows its worst cell supply pin, and each macro carries the drop at its own
 pin. The script fails on a missing, empty or unreadable voltage file, or when
 its worst pin differs from the check's. The figures and maps below are from
-run 22 (runs record Release 1.1 from a fresh clone), on the release 1.1
-layout. The cell power is OpenSTA's
+run 24 (runs record Release 1.2 build), on the layout of the mended RTL.
+The cell power is OpenSTA's
 on the extracted layout, and the SRAM access power rests on the sheet's
 per-macro figures at the bench's access rates, so both totals are estimates.
 
 ============================  ==========  ===============  ====================================
 Workload, rail                Drop        Place (um)       What is there
 ============================  ==========  ===============  ====================================
-merge at 1.25 times, VDD      6.33 mV,    49.7, 139.6      filler among ``u_key_store`` cells,
-                              0.904%                       1.4 um from key bank 0
-merge at 1.25 times, VSS      4.85 mV,    49.7, 138.2      filler among ``u_merge_array``
-                              0.693%                       cells, 1.4 um from key bank 0
-shift, VDD                    1.19 mV,    49.7, 139.6      filler among ``u_key_store`` cells,
-                              0.171%                       1.4 um from key bank 0
-shift, VSS                    1.08 mV,    169.9, 71.8      filler among ``u_merge_array``
-                              0.154%                       cells
+merge at 1.25 times, VDD      6.71 mV,    49.7, 173.6      ``clkbuf_macro_0``, the clock buffer
+                              0.959%                       of key bank 0, among ``u_key_store``
+                                                           cells, 1.4 um from key bank 0
+merge at 1.25 times, VSS      5.96 mV,    49.6, 137.2      a placement buffer among
+                              0.851%                       ``u_key_store`` cells, 1.3 um from
+                                                           key bank 0
+shift, VDD                    1.20 mV,    49.7, 48.3       a placement buffer among
+                              0.172%                       ``u_tie_resolver`` cells, 1.4 um
+                                                           from key bank 3
+shift, VSS                    1.18 mV,    49.6, 137.2      the same buffer as merge VSS
+                              0.168%
 ============================  ==========  ===============  ====================================
 
-The merge workload was analysed at 1.25 times 42.173 mW (cells 35.168 mW,
-SRAM access 7.005 mW), and shift at 15.888 mW with every scan flop toggling
-and no SRAM access. Run 10's layout (runs record Routed layout with the new
-tree) had 0.885% and 0.742% at 1.25 times the workload and 0.170% and
-0.156% in shift; its worst VSS pin at the workload lay at (49.7, 128.0) um,
-and the other three at the places above.
+The merge workload was analysed at 1.25 times 46.345 mW (cells 39.217 mW,
+SRAM access 7.128 mW), and shift at 16.264 mW with every scan flop toggling
+and no SRAM access. Release 1.1's layout (run 22) had 0.904% and 0.693% at
+1.25 times 42.173 mW and 0.171% and 0.154% in shift, with its worst pins
+also beside key bank 0 but for shift VSS.
 
 .. image:: images/ir_func_vdd.png
 .. image:: images/ir_func_vss.png

@@ -1,57 +1,60 @@
 ========================
-RONDAVEL-MRG release 1.1
+RONDAVEL-MRG release 1.2
 ========================
 
-Release 1.1 hands one RONDAVEL-MRG engine to chip integration. It is the
-sorted-run merge and version resolver built with 12 runs, as one flat ASAP7
-block at 1,176 ps (850 MHz) with six ``fakeram7_64x256`` key banks, three
-``fakeram7_128x64`` value banks and staggered-clock scan. It replaces
-release 1.0 with the same RTL, placement and scan groups, and a designed
-upper clock tree that meets the specification's clock insertion and skew
-at SS, TT and FF.
+Release 1.2 is to hand one RONDAVEL-MRG engine to chip integration in place
+of release 1.1. It is the sorted-run merge and version resolver built with
+12 runs, as one flat ASAP7 block at 1,176 ps (850 MHz) with six
+``fakeram7_64x256`` key banks, three ``fakeram7_128x64`` value banks and
+staggered-clock scan, in the same outline. It mends three faults of release
+1.1 in the RTL and the constraints (section Changes from release 1.1), and
+its layout is built again from the mended RTL with release 1.1's flow,
+mended in two steps (scan groups and views; runs records Release 1.2
+mends and Release 1.2 build).
 
-**Release 1.1 is commit d90b8f6, and it is signed off**: in a fresh clone
-of that commit with an empty build folder, one ``make -j4 signoff
-THREADS=12`` built every stage from synthesis to the final database, the
-GDS and the views, ran ``signoff run`` on the final database with the
-verdict SIGNOFF PASS, and ran the project's own checks, every one of which
-passed (run 22, runs record Release 1.1 from a fresh clone; 5 h 35 min).
-One project target stays open, the share of hold cells; it is listed below
-with its figure and cause.
+**Release 1.2 is open.** Its layout (run 24, runs record Release 1.2 build:
+the mended RTL through sign-off) gave SIGNOFF PASS in ``make signoff``, and every
+one of the project's own checks passed but one: the abstract check, which
+holds the Liberty abstracts within 5 ps of the block, misses on
+``rd_valid`` by up to 10.4 ps at SS, because that port's buffer stands 65
+um from its pin (section Open items). The views in ``views/`` are this
+layout's. Until the port buffer is mended and the block built and signed off
+again, release 1.1 stays the last delivered release.
 
-Run 22 repeats run 21 (runs record Release 1.1 build: the designed tree
-through sign-off), which first built this flow in a clean clone that was
-advanced three times while it ran: the final DEF and netlist of both runs
-are byte for byte the same, and so are the views. The figures below are
-therefore both runs'. d90b8f6 has the flow, constraints and Liberty views
-of 25c2619, which run 21 named as the release, and the designed tree's chain
-file in ``views/scan_chains.txt``, which 25c2619 still lacked.
+**Release 1.1 is commit d90b8f6**, signed off in run 22 (runs record
+Release 1.1 from a fresh clone: one ``make -j4 signoff THREADS=12`` in a
+fresh clone, SIGNOFF PASS and every project check passed, 5 h 35 min). Its
+views are those of that commit. Release 1.0 (commit a2438c7, run 15) stays
+rebuildable from its commit; it met every sign-off check but missed the
+clock targets at SS.
 
-Release 1.0 (commit a2438c7, run 15) stays rebuildable from that commit:
-run 15 built it with ``make signoff THREADS=8`` in a clean clone of that
-commit. It met every sign-off check but missed the clock
-targets at SS (373.1 ps and 86.7 ps, capture groups 89.6 ps apart).
 
-Mends after release 1.1
-=======================
-
-The RTL and constraints after release 1.1 carry three mends, which release
-1.2 will deliver once its layout is built and signed off (runs record
-Release 1.2 mends):
+Changes from release 1.1
+========================
 
 * A tie is applied in the cycle its second key returns, so it costs 5
   cycles across key rows and 6 within one row, as RONDAVEL-MRG
-  specification, section Tie resolver, gives. In release 1.1 it costs 6
-  and 7.
+  specification, section Tie resolver, gives (release 1.1: 6 and 7). The
+  bench's sustained rates rise to 883 records per 1,000 cycles, 870 with
+  12-cycle credits and 39 on tie-rich input (868, 865 and 33).
 * The status field crosses into the ring as one snapshot of core in reset,
   busy and armed, so an update never writes a mixture of two states. In
-  release 1.1 each bit has its own synchronizer, and a job end followed by
-  the next start can show 000 or a late armed.
+  release 1.1 each bit had its own synchronizer, and a job end followed by
+  the next start could show 000 or a late armed.
 * The delivered shift constraints make every path from an earlier stagger
-  group to a later one a hold check against the 1 ns offset. In release
-  1.1 such a path passes as a 1 ns setup.
+  group to a later one a hold check against the 1 ns offset: the delivered
+  ``shift.sdc`` is ``constraints/shift.sdc`` followed by
+  ``constraints/shift_groups.sdc``, which sets ``set_multicycle_path
+  -setup 2`` from each earlier group's clock to each later one. The block
+  has no path between groups, so its own sign-off reads ``shift.sdc``
+  alone, and sign-off would fail an exception that matches no path. In
+  release 1.1 such a path passed as a 1 ns setup.
+* The layout is new: synthesis, placement, scan groups, gate copies, chains,
+  tree and routing were all built again from the mended RTL, so the chain
+  file, the clock latencies and the abstracts differ from release 1.1's.
 
-Release 1.1's views and layout predate all three.
+No ECO or metal patch of release 1.1's database was made: release 1.2 is
+a new run of the flow, so no patch script stands in the tree for it.
 
 
 Design and outline
@@ -86,12 +89,15 @@ the ASAP7 platform in ``$FLOW_HOME``. From a clean clone:
 * ``make release`` runs ``signoff run signoff/rondavel_mrg.toml --release``
   after the views. The release bars allow no open sign-off item.
 
-In run 22 at 12 threads (``make -j4 signoff THREADS=12`` in a fresh
-clone), the stages to the GDS took 4 h 31 min, the views 15 min and
-``signoff run --record`` with the project's checks 49 min: 5 h 35 min in
-all. Whether another thread count gives the same layout was not checked;
-the databases up to the tree step (``7_cts.odb``) came out byte for byte
-those of runs 19 and 20, built at 4 to 6 threads.
+Run 24 built release 1.2's layout at 12 threads (``make -j4 signoff
+THREADS=12`` in a clean clone); it was stopped once in the timing ECO and
+went on from there in the same build folder. Its stages from synthesis
+to the GDS ran 6 h 27 min (19:51 to 23:42, with the 13 minutes of record
+23's scan-group stop, and 01:17 to 03:53), the views 19 min and ``signoff run --record`` with
+the project's checks 79 min. Release 1.1's run 22, one command from a fresh
+clone, took 5 h 35 min in all. Whether another thread count gives the
+same layout was not checked for release 1.2; its placement came out the
+same at 8 and 12 threads (runs record Release 1.2 mends).
 
 Every file below lands in ``build/rondavel_mrg/`` unless its path says
 otherwise.
@@ -127,11 +133,13 @@ otherwise.
        ``views/``
      - ``make views``
    * - SDC per mode
-     - ``views/func.sdc``, ``shift.sdc`` and ``capture.sdc``, copies of
-       ``constraints/`` as signed off
+     - ``views/func.sdc`` and ``capture.sdc``, copies of ``constraints/``
+       as signed off; ``views/shift.sdc``, ``constraints/shift.sdc`` as
+       signed off followed by ``constraints/shift_groups.sdc``, the
+       relation between the stagger groups for the top
      - ``make views``
    * - chain definitions
-     - ``views/scan_chains.txt``
+     - ``views/scan_chains.txt``; committed in ``views/`` as a copy
      - ``make views``
    * - IR maps
      - ``ir/ir_func_VDD.csv``, ``ir_func_VSS.csv``, ``ir_shift_VDD.csv``
@@ -155,9 +163,8 @@ there too.
 Sign-off figures
 ================
 
-Figures of run 22 from ``signoff run`` and the project's checks on the
-final database (run 21 gave the same on the same layout), with release
-1.0's (run 15) beside them.
+Figures of run 24 from ``signoff run`` and the project's checks on the
+final database, with release 1.1's (run 22) beside them.
 
 .. list-table::
    :header-rows: 1
@@ -165,53 +172,61 @@ final database (run 21 gave the same on the same layout), with release
 
    * - Target
      - Limit
+     - Run 24, release 1.2
      - Run 22, release 1.1
-     - Run 15, release 1.0
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS (``make signoff``: 28 passed; lock, frozen, antenna, levels, faults and record not applicable)
+     - SIGNOFF PASS (28 passed; lock, frozen, antenna, levels, faults and record not applicable)
      - SIGNOFF PASS
    * - sustained workload
      - 850 records per 1,000 cycles
-     - 868, and 865 with 12-cycle credits (signoff bench, pass)
-     - the same (same RTL)
+     - 883, and 870 with 12-cycle credits; 39 tie-rich (signoff bench, pass)
+     - 868, 865 and 33
+   * - tie cost without contention
+     - 5 cycles across key rows, 6 within one
+     - 5 and 6 (bench run ``tie_latency``)
+     - 6 and 7
+   * - status crossing
+     - no status that the core never had
+     - 0 torn writes in 76,005 updates (``make ring-status-sim``)
+     - 434 torn writes
    * - equivalence, RTL match, structure, crossings, gate simulation
      - pass
      - pass
      - pass
    * - setup at SS, func
      - 0 ps
+     - +9.9 ps
      - +11.0 ps
-     - +7.8 ps
    * - hold at SS and FF, func, shift and capture
      - 0 ps
-     - +4.3 ps (func, FF), +5.6 ps (shift, FF), +3.0 ps (capture, FF); at SS +10.9, +23.7 and +10.5 ps
-     - +5.0 ps (func, FF), +8.0 ps (shift, FF), +5.2 ps (capture, FF)
+     - +4.3 ps (func, FF), +5.8 ps (shift, FF), +2.7 ps (capture, FF); at SS +17.5, +23.5 and +7.9 ps
+     - +4.3, +5.6 and +3.0 ps at FF; at SS +10.9, +23.7 and +10.5 ps
    * - setup in shift and capture
      - 0 ps
-     - met, by more than 4 ns
-     - met, by more than 4 ns
+     - +4,710 and +4,364 ps at SS
+     - +4,685 and +4,470 ps at SS
    * - slew and capacitance
      - Liberty limits
+     - 0 pins over; worst slew 319.6 ps at SS
      - 0 pins over; worst slew 313.4 ps at SS
-     - 0 pins over; worst slew 319.7 ps at SS
    * - clock pin slew at TT
      - 60 ps
+     - 48.6 ps in func and capture, 31.5 ps in shift
      - 37.8 ps in func and capture, 31.6 ps in shift
-     - 59.3 ps in func and capture, 45.6 ps in shift
    * - clock insertion and skew, ``clk`` in func
      - 350 ps and 80 ps
+     - SS 346.5 ps and 37.6 ps, TT 273.6 ps and 33.1 ps, FF 236.0 ps and
+       31.4 ps
      - SS 326.5 ps and 31.6 ps, TT 257.0 ps and 27.2 ps, FF 221.6 ps and
        26.2 ps
-     - SS 373.1 ps and 86.7 ps (open), TT 297.3 ps and 73.4 ps, FF 259.5
-       ps and 70.5 ps
    * - capture skew between groups
      - 80 ps
+     - 41.5 ps at SS, 39.4 ps at TT, 38.9 ps at FF
      - 47.3 ps at SS, 40.6 ps at TT, 38.8 ps at FF
-     - 89.6 ps at SS (open), 73.5 ps at TT, 68.2 ps at FF
    * - routing
      - no marker
-     - 0 router markers
+     - 0 router markers, opens and shorts
      - 0 router markers
    * - DRC and LVS
      - deck clean, ports traced
@@ -219,29 +234,32 @@ final database (run 21 gave the same on the same layout), with release
      - pass
    * - IR at 1.25 times the workload and in shift
      - 3% per rail
-     - VDD 0.904%, VSS 0.693%; in shift VDD 0.171%, VSS 0.154% (second run, same build)
-     - VDD 0.875%, VSS 0.741%; in shift VDD 0.168%, VSS 0.156%
+     - VDD 0.959%, VSS 0.851%; in shift VDD 0.172%, VSS 0.168%
+     - VDD 0.904%, VSS 0.693%; in shift VDD 0.171%, VSS 0.154%
    * - SLVT share
      - 32% of instances
+     - 7.05%
      - 5.84%
-     - 5.62%
    * - scan chains
      - 32, eight a group, within 5%
-     - 32 chains of 629 to 630 flops, both simulations pass; the gate copies and the stitching were built again with the tree, so the chain file is new (19,995 of its 20,228 lines differ from release 1.0's) and is committed in ``views/scan_chains.txt``
+     - 32 chains of 630 to 631 flops, both simulations pass; a new chain file, committed in ``views/scan_chains.txt``
      - 32 chains of 629 to 630 flops, both simulations pass
    * - ``scan_en`` timing
      - 0 ps at every SE and gate pin
      - pass in shift and capture at SS and FF
      - pass in shift and capture at SS and FF
+   * - shift paths between groups
+     - a hold check against the 1 ns offset
+     - 12 pairs as expected on the delivered ``shift.sdc`` (``make shift-group-check``)
+     - 6 of 12 pairs wrong
    * - abstract against the block
      - 5 ps
-     - 45 of 45 figures within 5 ps
+     - 33 of 45 figures within 5 ps; ``rd_valid`` off by up to 10.4 ps (open)
      - 45 of 45 figures within 5 ps
    * - size
      - about 74,000 synthesized cells
+     - 74,231 synthesized, 87,704 standard cells in the final layout, of which 4,733 hold cells
      - 73,615 synthesized, 85,730 standard cells in the final layout, of which 4,311 hold cells
-     - 73,615 synthesized, 85,556 standard cells in the final layout, of
-       which 4,387 hold cells
 
 
 Open items
@@ -252,13 +270,16 @@ Open items
    :widths: 22 36 42
 
    * - Item
-     - Figure, run 22
+     - Figure, run 24
      - Cause
+   * - abstract against the block
+     - ``rd_valid`` in func and capture, input setup and hold: up to 10.4 ps off at SS, 8.7 ps at TT and 7.5 ps at FF, against 5 ps; every other port within 5 ps
+     - the port's only load is a ``BUFx12f`` that the placement stage's electrical repair left 64.9 um from the pin, so the abstract gives the port net as a lumped 12.04 fF pin while the block times the distributed wire; the flow moves only the south pins' port buffers to their pins (runs record Release 1.2 build)
    * - hold cells outside the SRAM inputs
-     - 2.96% of instances in the final layout (4,311 hold cells, 2,539 outside the SRAM inputs), against 2%; release 1.0 3.16%
-     - 2,132 cells stand on functional data (run-queue entries 751, ``u_ingest`` 649, ``u_ring`` 385), which run 14 traced to flop-to-flop moves whose flops hang on different leaves; the tree's skew fell from 86.7 to 31.6 ps at SS, but the cells fell only from 3.16% to 2.96%; before the repairs, 803 of the func endpoints outside the SRAM inputs start at input ports (780 ``rd_data``, whose minimum input delay is 0), and 700 of the capture endpoints run across scan groups, whose capture clocks share no path (runs record Release 1.1 from a fresh clone)
+     - 3.31% of instances in the final layout (4,733 hold cells, 2,903 outside the SRAM inputs) and 2.98% after the tree, against 2%; release 1.1 2.96%
+     - 2,443 cells stand on functional data (run-queue entries 948, ``u_ingest`` 745, ``u_ring`` 448), which run 14 traced to flop-to-flop moves whose flops hang on different leaves; run 22 found 780 of the func endpoints before repair at ``rd_data`` inputs, whose minimum input delay is 0, and 700 of the capture endpoints across scan groups, whose capture clocks share no path (runs record Release 1.1 from a fresh clone)
 
 The known weaknesses that stay (tie-rich rate, DRC window sample,
-typical-only SRAM views, surviving mutants and the hold margin left
+typical-only SRAM views, the surviving mutant and the hold margin left
 for flat timing at the top) are listed with their figures in RONDAVEL-MRG
 integration notes, section Known weaknesses.

@@ -179,3 +179,5 @@ Release 1.1's run 21 read -14.3 ps of setup and 175 pins over the slew limit
 at the same input of the timing ECO. The stages after the timing ECO's
 routing (clock buffer stage, Vt stage, final database, views) and the whole
 sign-off run did not run on this RTL.
+
+Record 24 (runs record Release 1.2 build) finishes this run.

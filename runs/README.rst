@@ -236,16 +236,27 @@ the stage was not reached.
      - 0
      - 0 after detailed route
      - \-
+   * - `Release 1.2 build <24_release_1_2_build.rst>`_
+     - 725b4a3 to 0e157f1
+     - final database, GDS, views, make -j4 signoff (SIGNOFF PASS; every project check passed but the abstract check, rd_valid up to 10.4 ps)
+     - +9.9
+     - 0
+     - +2.7 (capture FF), +4.3 (func FF)
+     - 0
+     - 0 router markers, deck clean
+     - 15,101
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868
 records per 1,000 cycles, workload with 12-cycle credits 865, tie-rich case 33.
 ``shift_paths_excerpt.txt`` holds the shift-mode timing report before the
 tree. ``signoff.csv`` is written by ``signoff run --record`` in the whole run
-of record 15, the release build. ``excerpts/`` holds the worst paths, clock report, congestion
+of record 24, the release 1.2 build. ``excerpts/`` holds the worst paths, clock report, congestion
 summary and hold-cell classes of runs 10, 11 and 12, and the worst items,
 clock report, hold-cell classes and ECO stage summaries of runs 13 and 14,
 the worst items, clock report and hold-cell classes of run 15, and the
 changes, tree-stage reports and clock net timings of runs 16 and 17, and
-the step lines, clock figures and ECO summaries of run 20, and the hold
-endpoints by kind of path of record 22 (``22_hold_causes.txt``).
+the step lines, clock figures and ECO summaries of run 20, the hold
+endpoints by kind of path of record 22 (``22_hold_causes.txt``), and the
+worst items, clock report, clock slew, ECO stage summaries, hold-cell
+classes and abstract check of run 24.

@@ -11,7 +11,7 @@ block in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout at 12 runs](doc/images/routed_12_runs.png)
 
-The picture is the routed database of run 21 (the same layout as run 22's), the release 1.1 build
+The picture is the routed database of run 24, the release 1.2 build
 (`8_3_eco_vt.odb`, the Vt stage's result, which the final database reads),
 drawn by `make layout-image` in that build: key banks in two rows of facing
 pairs, value banks at the east end, logic in the band between; supply nets
@@ -19,67 +19,49 @@ hidden.
 
 ## Status
 
-**Release 1.2 is open.** The RTL and constraints at this commit carry three
-mends of release 1.1 ([record 23](runs/23_release_1_2_mends.rst), [release
-page](doc/release.rst), section Mends after release 1.1): a tie costs 5
+**Release 1.2 is open: its layout is built and signed off (SIGNOFF PASS), and one of the
+project's checks fails.** The RTL and constraints carry three mends of
+release 1.1 ([record 23](runs/23_release_1_2_mends.rst), [release
+page](doc/release.rst), section Changes from release 1.1): a tie costs 5
 cycles across key rows and 6 within one row, as the specification's tie
 schedule gives (6 and 7 before); the status field crosses into the ring as
 one snapshot, so an update never writes a mixture of two states; and the
-delivered shift constraints make every path from an earlier stagger group to
-a later one a hold check against the 1 ns offset (the relation is in
-`constraints/shift_groups.sdc`, which sign-off's own shift mode does not
-read, because the block has no such path and sign-off fails an exception
-that matches none). On this RTL the bench,
-coverage and mutants pass under `signoff run --only
-lock,design,bench,coverage,mutants` (workload 883, 870 with 12-cycle credits,
-39 tie-rich; 100% lines, 98.1% branches, mutants 96.7% and 100%), and the
-new ring status simulation and shift group check pass, each after failing
-on release 1.1. The layout of this RTL has not been built to the end and
-signed off. Its first layout run went as far as the timing ECO, with 0
-routing violations after detailed routing and, after the ECO's repairs,
-+14.4 ps of setup at SS, +5.0 ps of hold and no pin over the slew limit
-(record 23); the clock buffer stage, the Vt stage, the views and sign-off
-did not run. The committed views are release 1.1's, so `make signoff` at this
-commit fails sign-off's rebuilt check until release 1.2's views replace
-them. Sign-off's crossing check passes on this RTL's stitched placement
-(13 of 13 items, the snapshot as qualified data). The documents describe
-the mended design.
+delivered shift constraints make every path from an earlier stagger group
+to a later one a hold check against the 1 ns offset (the relation is in
+`constraints/shift_groups.sdc`, which `make views` appends to the delivered
+`shift.sdc`; sign-off's own shift mode does not read it, because the block
+has no such path and sign-off fails an exception that matches none).
 
-**Release 1.1 is commit d90b8f6.** Run 22 built it from a fresh clone of
-that commit with an empty build folder: one `make -j4 signoff THREADS=12`
-(every stage from synthesis to the final database, the GDS and the views,
-then `signoff run --record` and the project's checks, 5 h 35 min) gave
-**SIGNOFF PASS**, and every one of the project's own checks passed, the
-clock report in every mode at SS, TT and FF among them ([record
-22](runs/22_release_1_1_fresh_clone.rst), [release page](doc/release.rst)).
-Run 22 repeats run 21 ([record 21](runs/21_release_1_1.rst)), which first
-built this flow in a clone advanced three times while it ran: the final
-DEF, netlist and views of both runs are byte for byte the same.
+Run 24 ([record 24](runs/24_release_1_2_build.rst)) built the layout of
+this RTL with `make -j4 signoff THREADS=12` in a clean clone, from
+synthesis to the views (stopped once in the timing ECO and continued in the
+same build folder), then `signoff run --record` and the project's checks
+on commit 0e157f1, whose views are that run's: **SIGNOFF PASS**. Every
+project check passed but the abstract check, so `make signoff` ends in a
+failure: the Liberty abstracts hold
+`rd_valid` up to 10.4 ps off the block (SS, hold in func), against the
+check's 5 ps, because the port's only buffer stands 65 um from its pin and
+the abstract can show that wire only as a lumped load. The mend, a buffer
+next to every port's pin on every edge (the flow does it for the south
+pins only), has not been made; it is in [signoff/pending](signoff/pending)
+with the hold-cell share (3.31% in the final layout against 2%). The views
+in [views/](views) are run 24's.
 
-Release 1.1 keeps release 1.0's RTL, placement and scan groups and replaces
-its clock tree with a designed one: an H-tree per group from the core
-centre to 16 tap points, the nets between tree cells on M5 to M7 (the leaf
-nets to the flops take the signal layers M2 to M4), leaves of at most 16
-flops within 40 um, and balances on a global route after the tree, after
-the hold repair and at the end of the routing stage's repair ([clock tree
-notes](doc/clock_tree.rst), records [18](runs/18_designed_upper_tree.rst)
-to [21](runs/21_release_1_1.rst)). `clk` in func now reaches its flops and
-macros in 294.9 to 326.5 ps with 31.6 ps of skew at SS, against 286.5 to 373.1 ps and 86.7 ps in release
-1.0, and the capture groups arrive 47.3 ps apart (89.6 ps). Setup, hold,
-slew and capacitance pass in func, shift and capture at SS, TT and FF, as
-do clock pin slew, DRC, LVS, IR and every other sign-off group.
-
-One project target stays open, in [signoff/pending](signoff/pending) with
-its figure, cause and attempts: hold cells outside the SRAM inputs
-(2.96% in the final layout, 2.66% after the tree against 2%). Two weaknesses
-are listed in the integration notes: the worst hold slack at FF is +3.0 ps
-(capture), under the 4 to 6 ps that flat timing at the top may take, and
-one clock tree buffer input reads 61.0 ps of slew at TT (sign-off's clock
-pin check reads the register and macro pins, 37.8 ps at worst).
-
-Release 1.0 (commit a2438c7, run 15, [record
+**Release 1.1 is commit d90b8f6**, the last delivered release. Run 22
+built it from a fresh clone of that commit with an empty build folder:
+one `make -j4 signoff THREADS=12` (5 h 35 min) gave **SIGNOFF PASS**, and
+every one of the project's own checks passed ([record
+22](runs/22_release_1_1_fresh_clone.rst)). Its views are those of that
+commit. Release 1.0 (commit a2438c7, run 15, [record
 15](runs/15_release_clean_clone.rst)) stays rebuildable from its commit;
 it missed the clock targets at SS.
+
+Both releases have the designed clock tree of release 1.1: an H-tree per
+group from the core centre to 16 tap points, the nets between tree cells
+on M5 to M7, leaves of at most 16 flops within 40 um, and balances on a
+global route after the tree, after the hold repair and at the end of the
+routing stage's repair ([clock tree notes](doc/clock_tree.rst), records
+[18](runs/18_designed_upper_tree.rst) to [21](runs/21_release_1_1.rst)).
 
 **RTL freeze.** The RTL is frozen from commit 17f74ea on. The outline that
 53% starting utilization gives is a die of **263.088 x 178.200 um, 46,882.28
@@ -91,38 +73,42 @@ Flat timing across a hierarchy does not apply: the block is one flat
 partition with no hardened sub-blocks, so sign-off's own timing is the flat
 timing.
 
-Figures below are release 1.1's. They come from run 21 and equal run 22's,
-the release build on the same final layout (see the status above), where
-the row names it, and from an earlier run where it says so. The bench and
-mutant figures of this commit's RTL are in the status above.
+Figures below are run 24's, the release 1.2 build at commit 0e157f1
+(the flow, constraints and views of this commit; later commits change
+documents and records), where the row names it, and from an earlier run
+where it says so. Release 1.1's figures (run 22) are in the [release
+page](doc/release.rst).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 groups passed; lock, frozen, antenna, levels, faults and record not applicable | `make signoff`, 21 | closed |
-| Sustained workload | at least 850 records per 1,000 cycles | 868 (865 with 12-cycle credits, 33 tie-rich) | signoff bench, 21 | closed |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% lines, 98.0% branches; 96.7% and 95% | signoff coverage and mutants, 21 | closed |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass | signoff, 21 | closed |
-| Setup at SS, func | 0 ps | +11.0 ps (release 1.0: +7.8 ps) | signoff slack, 21 | closed |
-| Hold at SS and FF, func | 0 ps | +4.3 ps at FF, +10.9 ps at SS (release 1.0: +5.0 ps at FF) | signoff slack, 21 | closed |
-| Shift hold, SS and FF | 0 ps | +23.7 ps at SS, +5.6 ps at FF | signoff slack, 21 | closed |
-| Capture hold, SS and FF | 0 ps | +10.5 ps at SS, +3.0 ps at FF (release 1.0: +5.2 ps at FF) | signoff slack, 21 | closed |
-| Shift and capture setup | 0 ps | +4,685 ps and +4,470 ps at SS | signoff slack, 21 | closed |
-| Slew, capacitance | Liberty limits | 0 pins over in every mode and corner; worst slew 313.4 ps against 320 ps at SS (run 20's ECO had left 19 pins over, which the clock buffer stage's slew buffers took) | signoff electrical, 21 | closed |
-| Clock pin slew at TT | 60 ps | 37.8 ps at worst in func and capture, 31.6 ps in shift (register and macro clock pins; one tree buffer input reads 61.0 ps, see the integration notes' weaknesses) | signoff clocks, 21 | closed |
-| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 294.9 to 326.5 ps, 31.6 ps; TT 229.8 to 257.0 ps, 27.2 ps; FF 195.4 to 221.6 ps, 26.2 ps (release 1.0, run 15: SS 286.5 to 373.1 ps, 86.7 ps) | `scripts/clock_report.tcl`, extracted, 21 | closed |
-| Capture skew between groups | 80 ps | 47.3 ps SS, 40.6 ps TT, 38.8 ps FF (release 1.0: 89.6, 73.5, 68.2 ps) | `scripts/clock_report.tcl`, 21 | closed |
-| Routing | no marker, no open or short | 0 markers after the clock buffer stage's routing | flow and signoff routing, 21 | closed |
-| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 21 | closed |
-| IR at the workload's power | 2.4% | VDD 0.507%, VSS 0.472% | signoff ir, 21 | closed |
-| IR at 1.25 times the workload | 3% per rail | VDD 0.904%, VSS 0.693% (release 1.0: 0.875%, 0.741%) | `scripts/ir_check.tcl`, 21 | closed |
-| IR in shift, every scan flop toggling | 3% per rail | VDD 0.171%, VSS 0.154% | `scripts/ir_check.tcl`, 21 | closed |
-| SLVT share | at most 32% of instances | 5.84% | `scripts/vt_share.py`, 21 | closed |
-| Scan chains | 32, eight a group, within 5% | 32 chains of 629 to 630 flops; shift simulation of the final netlist (20,158 flop states, no mismatch) and the shift-capture-shift simulation pass | chain rules, 21 | closed |
-| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 21 | closed |
-| Abstract against the block | 5 ps | within 5 ps at SS, TT and FF in every mode (45 of 45 figures) | `make abstract-check`, 21 | closed |
-| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 21 | closed |
-| Hold cells | below 2% outside the SRAM inputs | 4,008 after the tree (4.70%), 2.66% outside the SRAM inputs; 4,311 (5.03%) and 2.96% in the final layout (release 1.0: 3.16%) | `scripts/hold_cells.py`, 21 | open |
-| Size | about 74,000 synthesized cells (corrected plan) | 73,615 synthesized; 85,730 standard cells in the final layout beside taps and fill, 4,311 of them hold cells | signoff size, `scripts/vt_share.py`, `scripts/hold_cells.py`, 21 | closed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 groups passed; lock, frozen, antenna, levels, faults and record not applicable | `make signoff`, 24 | closed |
+| Sustained workload | at least 850 records per 1,000 cycles | 883 (870 with 12-cycle credits, 39 tie-rich) | signoff bench, 24 | closed |
+| Tie cost | 5 cycles across key rows, 6 within one | 5 and 6 (bench run `tie_latency`) | signoff bench, 24 | closed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% lines, 98.1% branches; 96.7% and 100% | signoff coverage and mutants, 24 | closed |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass (crossings 13 of 13, the status snapshot as qualified data) | signoff, 24 | closed |
+| Status crossing | no status that the core never had | 0 torn writes in 76,005 updates | `make ring-status-sim`, 24 | closed |
+| Shift paths between groups | a hold check against the 1 ns offset | 12 pairs as expected on the delivered `shift.sdc` (group 0 to 1: hold -939.8 ps) | `make shift-group-check`, 24 | closed |
+| Setup at SS, func | 0 ps | +9.9 ps (release 1.1: +11.0 ps) | signoff slack, 24 | closed |
+| Hold at SS and FF, func | 0 ps | +4.3 ps at FF, +17.5 ps at SS | signoff slack, 24 | closed |
+| Shift hold, SS and FF | 0 ps | +23.5 ps at SS, +5.8 ps at FF | signoff slack, 24 | closed |
+| Capture hold, SS and FF | 0 ps | +7.9 ps at SS, +2.7 ps at FF (release 1.1: +3.0 ps at FF) | signoff slack, 24 | closed |
+| Shift and capture setup | 0 ps | +4,710 ps and +4,364 ps at SS | signoff slack, 24 | closed |
+| Slew, capacitance | Liberty limits | 0 pins over in every mode and corner; worst slew 319.6 ps against 320 ps at SS | signoff electrical, 24 | closed |
+| Clock pin slew at TT | 60 ps | 48.6 ps at worst in func and capture, 31.5 ps in shift (register and macro clock pins; tree cell inputs 55.2 ps at worst, `scripts/clock_slew.tcl`) | signoff clocks, 24 | closed |
+| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 308.9 to 346.5 ps, 37.6 ps; TT 240.4 to 273.6 ps, 33.1 ps; FF 204.7 to 236.0 ps, 31.4 ps (release 1.1: SS 294.9 to 326.5 ps, 31.6 ps) | `scripts/clock_report.tcl`, extracted, 24 | closed |
+| Capture skew between groups | 80 ps | 41.5 ps SS, 39.4 ps TT, 38.9 ps FF (release 1.1: 47.3, 40.6, 38.8 ps) | `scripts/clock_report.tcl`, 24 | closed |
+| Routing | no marker, no open or short | 0 markers, opens and shorts | flow and signoff routing, 24 | closed |
+| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 24 | closed |
+| IR at the workload's power | 2.4% | VDD 0.643%, VSS 0.494% | signoff ir, 24 | closed |
+| IR at 1.25 times the workload | 3% per rail | VDD 0.959%, VSS 0.851% (release 1.1: 0.904%, 0.693%) | `scripts/ir_check.tcl`, 24 | closed |
+| IR in shift, every scan flop toggling | 3% per rail | VDD 0.172%, VSS 0.168% | `scripts/ir_check.tcl`, 24 | closed |
+| SLVT share | at most 32% of instances | 7.05% | `scripts/vt_share.py`, 24 | closed |
+| Scan chains | 32, eight a group, within 5% | 32 chains of 630 to 631 flops; shift simulation of the final netlist (20,162 flop states, no mismatch) and the shift-capture-shift simulation pass | chain rules, 24 | closed |
+| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 24 | closed |
+| Abstract against the block | 5 ps | 33 of 45 figures within 5 ps; `rd_valid` in func and capture off by up to 10.4 ps at SS (hold), 8.7 ps at TT, 7.5 ps at FF | `make abstract-check`, 24 | open |
+| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 24 | closed |
+| Hold cells | below 2% outside the SRAM inputs | 4,310 after the tree (4.98%), 2.98% outside the SRAM inputs; 4,733 (5.40%) and 3.31% in the final layout (release 1.1: 2.96%) | `scripts/hold_cells.py`, 24 | open |
+| Size | about 74,000 synthesized cells (corrected plan) | 74,231 synthesized; 87,704 standard cells in the final layout beside taps and fill, 4,733 of them hold cells | signoff size, `scripts/hold_cells.py`, 24 | closed |
 
 The sheet planned about 50,000 instances. The specification's size section
 derives the corrected plan of about 74,000 synthesized cells at 12 runs:
@@ -134,12 +120,14 @@ on every bit, and the output queue holds about 3,100 flops.
 `make views` writes the GDS, the netlist with and without physical cells,
 SPEF at SS, TT and FF, the abstract LEF with the M8 and M9 straps as supply
 pins, a Liberty abstract for each mode at SS, TT and FF, the SDC of each mode
-and the chain file into `build/rondavel_mrg/views/`. The LEF and the nine
-Liberty files are committed in [views/](views) from run 21 (run 22 rebuilt them byte for byte), the release 1.1
-build, and sign-off holds them equal to what the flow builds; the chain
-file of that build, which the new tree's gate copies and stitching changed,
-is committed beside them as a copy. IR maps per rail are in
-[doc/images](doc/images) and [doc/power.rst](doc/power.rst).
+(the delivered `shift.sdc` with the group relation of
+`constraints/shift_groups.sdc` appended) and the chain file into
+`build/rondavel_mrg/views/`. The LEF and the nine Liberty files are
+committed in [views/](views) from run 24, the release 1.2 build, and
+sign-off holds them equal to what the flow builds; the chain file of that
+build is committed beside them as a copy. The `rd_valid` arcs of the
+Liberty files are off the block by up to 10.4 ps (see the status). IR maps
+per rail are in [doc/images](doc/images) and [doc/power.rst](doc/power.rst).
 
 ## Building and testing
 
@@ -163,7 +151,7 @@ runs to survive a fresh clone.
 | `make shift-group-check` | the delivered shift constraints on one scan link for each pair of stagger groups: hold must fail by the offset from an earlier group to a later one and pass the other way |
 | `make hold-causes` | a diagnostic, not a check: the hold endpoints under the repair margin by kind of path (SRAM input, input port, same or different scan group) on the databases that the func and capture hold repairs read |
 
-`make test` took 46 minutes on commit 725b4a3 from a clean clone as CI runs it (empty home, `CI=true`), beside a layout run on 15 cores: 13 passed, 0 failed. In run 22 at 12 threads (a fresh clone, `make -j4 signoff THREADS=12`), the flow took 4 h 31 min from synthesis to the GDS (the timing ECO 57 min, the clock buffer stage 54 min), the views 15 min and the sign-off run with the project's checks 49 min; 5 h 35 min in all.
+`make test` took 46 minutes on commit 725b4a3 from a clean clone as CI runs it (empty home, `CI=true`), beside a layout run on 15 cores: 13 passed, 0 failed. In run 22 at 12 threads (a fresh clone, `make -j4 signoff THREADS=12`), the flow took 4 h 31 min from synthesis to the GDS (the timing ECO 57 min, the clock buffer stage 54 min), the views 15 min and the sign-off run with the project's checks 49 min; 5 h 35 min in all. Run 24, on the mended RTL, ran 6 h 27 min from synthesis to the GDS (the timing ECO 92 min, the clock buffer stage 76 min), the views 19 min and the sign-off run with the project's checks 79 min.
 
 ## Layout of the repository
 
