@@ -45,7 +45,11 @@ the abstract can show that wire only as a lumped load. The mend, a buffer
 next to every port's pin on every edge (the flow does it for the south
 pins only), has not been made; it is in [signoff/pending](signoff/pending)
 with the hold-cell share (3.31% in the final layout against 2%). The views
-in [views/](views) are run 24's.
+in [views/](views) are run 24's. The integration notes (section Known
+weaknesses) list, beside the `rd_valid` abstract, the hold margin left for
+flat timing at the top: +2.7 ps at FF (capture), under the 4 to 6 ps that
+flat timing may take. The tree pin at 61.0 ps of slew that release 1.1
+listed is gone: the worst tree cell input reads 55.2 ps at TT.
 
 **Release 1.1 is commit d90b8f6**, the last delivered release. Run 22
 built it from a fresh clone of that commit with an empty build folder:
@@ -56,7 +60,7 @@ commit. Release 1.0 (commit a2438c7, run 15, [record
 15](runs/15_release_clean_clone.rst)) stays rebuildable from its commit;
 it missed the clock targets at SS.
 
-Both releases have the designed clock tree of release 1.1: an H-tree per
+Release 1.1 and the release 1.2 build have the designed clock tree of release 1.1: an H-tree per
 group from the core centre to 16 tap points, the nets between tree cells
 on M5 to M7, leaves of at most 16 flops within 40 um, and balances on a
 global route after the tree, after the hold repair and at the end of the
