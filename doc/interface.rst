@@ -385,16 +385,17 @@ clears at the first ring edge and the core ignores a request that is high
 when it leaves reset, so for the request the rule only removes an unknown
 from four-state simulation. The status snapshot has no defined value until
 the core takes its first one after the ring reset, in silicon as well. When
-the ring sees both resets at one edge, an update writes core in reset with
-armed and busy clear until that first snapshot, and the overlap of the two
-resets at power-up is what makes sure of it. A later core reset on its own
-needs only its 4 ``clk`` cycles.
+the ring sees both resets at one edge, an update writes core in reset as
+the ring's own synchronizer has it, with armed and busy clear, until that
+first snapshot, and the overlap of the two resets at power-up is what makes
+sure of it. A later core reset on its own needs only its 4 ``clk`` cycles.
 
 A ring reset changes only the ring register and the update request. It
 does not arm a job or change the pending or active copy, so a running
-job continues. The core takes no status snapshot while the ring is in
-reset, so the first update after a ring reset may write the state from
-before it.
+job continues. The core takes no status snapshot from 4.7 ns after the
+edge at which the ring reset acts until the ring leaves reset, so the
+first update after a ring reset may write the state from the start of the
+reset.
 
 
 Where requests meet
@@ -460,7 +461,8 @@ Where requests meet
        tells the two apart
    * - a ring reset during a job
      - the job continues. Pending copy and armed are unchanged, and the
-       first update after the reset may write the status from before it
+       first update after the reset may write the status from the start of
+       the reset
    * - an update while the core's state changes, such as a job ending and
        the next starting one cycle later
      - the status is the state of one ``clk`` edge, never a mixture of the
