@@ -30,7 +30,7 @@ tree: $(BUILD_DIR)/7_1_tree.odb
 cts: $(BUILD_DIR)/7_cts.odb
 grt: $(BUILD_DIR)/8_1_grt.odb
 route: $(BUILD_DIR)/8_route.odb
-eco: $(BUILD_DIR)/8_3_eco_vt.odb
+eco: $(BUILD_DIR)/8_3_eco_ports.odb
 eco-repair: $(BUILD_DIR)/8_2_eco_placed.odb
 final: $(BUILD_DIR)/9_final.odb
 gds: $(BUILD_DIR)/9_final.gds
@@ -150,11 +150,22 @@ $(BUILD_DIR)/8_3_eco_vt.odb: $(BUILD_DIR)/8_3_eco_clock.odb $(BUILD_DIR)/8_3_eco
     $(CAPTURE_SDC) $(STAGE_COMMON) flow/eco_common.tcl flow/eco_vt.tcl flow/eco_timing_modes.tcl
 	$(VT_MARGINS) $(OPENROAD) -log $(LOGS_DIR)/8_3_eco_vt.log flow/eco_vt.tcl
 
+# A port whose only cell is a buffer more than PORT_BUFFER_UM from its pin
+# gets that buffer moved next to the pin, so that the timing abstract's
+# lumped pin load is the block's own wire (flow/eco_port_buffers.tcl). The
+# limit stands above the 11.4 um of the farthest port cell that run 24 left
+# in place; rd_valid's buffer lay at 64.9 um.
+$(BUILD_DIR)/8_3_eco_ports.odb $(BUILD_DIR)/8_3_eco_ports.spef &: $(BUILD_DIR)/8_3_eco_vt.odb \
+    $(BUILD_DIR)/8_3_eco_clock.spef $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(STAGE_COMMON) flow/eco_common.tcl \
+    flow/eco_port_buffers.tcl flow/eco_timing_modes.tcl
+	PORT_BUFFER_UM=15 $(OPENROAD) -log $(LOGS_DIR)/8_3_eco_ports.log flow/eco_port_buffers.tcl
+
 # port nets named after their ports again on the routed database
-# The final database reads the timing ECO's result with its Vt swaps; ECO=0
-# takes the detailed route without either, for a look at what they changed.
+# The final database reads the timing ECO's result with its Vt swaps and
+# port buffers; ECO=0 takes the detailed route without them, for a look at
+# what they changed.
 ECO ?= 1
-PORT_NETS_INPUT := $(BUILD_DIR)/$(if $(filter 1,$(ECO)),8_3_eco_vt.odb,8_route.odb)
+PORT_NETS_INPUT := $(BUILD_DIR)/$(if $(filter 1,$(ECO)),8_3_eco_ports.odb,8_route.odb)
 $(BUILD_DIR)/8_4_port_nets.odb: $(PORT_NETS_INPUT) flow/eco_port_nets.tcl
 	PORT_NETS_INPUT=$(PORT_NETS_INPUT) $(OPENROAD) -log $(LOGS_DIR)/8_4_port_nets.log flow/eco_port_nets.tcl
 

@@ -147,7 +147,7 @@ runs to survive a fresh clone.
 | `make synth floorplan pdn gpl place scan tree cts grt route eco-repair eco final gds views` | the flow stage by stage, each saving its database in `build/rondavel_mrg/` |
 | `make signoff` | rebuilds what is out of date, then runs the whole `signoff run` and the project's own checks (clock report per mode and corner, SLVT share, floorplan and chain rules, shift simulation of the final netlist, four-state, key-bank row check, ring status simulation, shift group check, IR in both workloads with maps, scan_en timing and the shift-capture-shift simulation, hold cells by class, the abstract check); every check runs, and the target fails if any one failed |
 | `make release` | `signoff run --release` after the views, in its own folder |
-| `make eco` | the timing ECO on the routed database, in the chain to the final database (`ECO=0` leaves it out), in three stages. `make eco-repair` (`flow/eco_timing.tcl`) extracts the layout, sizes the clock leaf buffers whose pin slew at TT or insertion at SS passes its target (gate copies are listed and left, unless `LEAF_SPLITS=1` splits their leaves), repairs slew with the test enables freed, setup by sizing, and hold in func, shift and capture at SS and FF, to `8_2_eco_placed.odb`; `flow/eco_route.tcl` then routes every signal net again from its global route, extracts and times the result (`8_2_eco.odb`, summary `reports/8_2_eco_timing.txt`). `flow/eco_clock_buffers.tcl` gives each clock pin over 59.5 ps at TT (sign-off allows 60 ps) a buffer at its far cluster or beside its driver, gives each net with input pins over the slew limit on the ECO's extraction a buffer at the median of those pins, repairs hold, routes every signal net again from its global route and extracts the result (`8_3_eco_clock.odb`, `reports/8_3_eco_clock.txt`). `flow/eco_vt.tcl` swaps logic cells on the paths under the setup margin to SLVT, the drivers of pins over the slew limit too, on that extraction; the swaps keep every outline and pin, so nothing is routed again (`8_3_eco_vt.odb`, `reports/8_3_eco_vt.txt`) |
+| `make eco` | the timing ECO on the routed database, in the chain to the final database (`ECO=0` leaves it out), in four stages. `make eco-repair` (`flow/eco_timing.tcl`) extracts the layout, sizes the clock leaf buffers whose pin slew at TT or insertion at SS passes its target (gate copies are listed and left, unless `LEAF_SPLITS=1` splits their leaves), repairs slew with the test enables freed, setup by sizing, and hold in func, shift and capture at SS and FF, to `8_2_eco_placed.odb`; `flow/eco_route.tcl` then routes every signal net again from its global route, extracts and times the result (`8_2_eco.odb`, summary `reports/8_2_eco_timing.txt`). `flow/eco_clock_buffers.tcl` gives each clock pin over 59.5 ps at TT (sign-off allows 60 ps) a buffer at its far cluster or beside its driver, gives each net with input pins over the slew limit on the ECO's extraction a buffer at the median of those pins, repairs hold, routes every signal net again from its global route and extracts the result (`8_3_eco_clock.odb`, `reports/8_3_eco_clock.txt`). `flow/eco_vt.tcl` swaps logic cells on the paths under the setup margin to SLVT, the drivers of pins over the slew limit too, on that extraction; the swaps keep every outline and pin, so nothing is routed again (`8_3_eco_vt.odb`, `reports/8_3_eco_vt.txt`). `flow/eco_port_buffers.tcl` moves the buffer of every port whose only cell is a buffer more than 15 um from its pin next to that pin, with every other cell locked, routes its nets and the nets over its new place again, extracts and times the result (`8_3_eco_ports.odb`, `reports/8_3_eco_ports.txt`) |
 | `make scan-sim` | flushes patterns through all 32 chains of the stitched netlist in Icarus |
 | `make model` | the reference model's checks and a check that the committed bench cases equal a fresh generation |
 | `make four-state` | the four-state reset simulation in Icarus |
