@@ -10,13 +10,12 @@ ring. Clock, reset, test, scan and ring pins sit together near the middle of
 the south edge, at a gap in the south macro row. Port behaviour is defined in
 RONDAVEL-MRG interface, and the views in RONDAVEL-MRG release 1.2.
 
-Figures below that follow the layout are those of run 24, the release 1.2
-build (runs record Release 1.2 build: the mended RTL through sign-off),
-whose views are in ``views/``, unless a row names another run. Release 1.2
-is open: its abstracts hold ``rd_valid`` up to 10.4 ps off the block
-(section Known weaknesses). Release 1.1's views, at commit d90b8f6, predate
-the mends that RONDAVEL-MRG release 1.2, section Changes from release 1.1,
-lists; the behaviour described here is that of the mended RTL.
+Figures below that follow the layout are those of run 25, the release 1.2
+build (runs record Release 1.2: rd_valid's port buffer at its pin), whose
+views are in ``views/``, unless a row names another run. Release 1.1's
+views, at commit d90b8f6, predate the mends that RONDAVEL-MRG release 1.2,
+section Changes from release 1.1, lists; the behaviour described here is
+that of the mended RTL.
 
 
 Clock insertion
@@ -28,7 +27,7 @@ H-tree from the group's mux to 16 tap points over the whole core, since
 each group's flops spread over most of it, cluster buffers below the taps,
 and one gate copy or leaf buffer in front of every 16 flops or fewer
 (RONDAVEL-MRG clock tree notes). Measured from each
-clock pin on the final layout of run 24 with the views' SPEF of each
+clock pin on the final layout of run 25 with the views' SPEF of each
 corner, without OCV derates (``scripts/clock_report.tcl``, ``make
 clock-report-MODE-CORNER``):
 
@@ -45,19 +44,19 @@ clock-report-MODE-CORNER``):
    * - func
      - SS
      - ``clk``
-     - 308.9 to 346.5
+     - 308.9 to 346.6
      - 37.6
-     - 324.8
+     - 324.9
    * - func
      - TT
      - ``clk``
-     - 240.4 to 273.6
+     - 240.5 to 273.6
      - 33.1
      - 254.3
    * - func
      - FF
      - ``clk``
-     - 204.7 to 236.0
+     - 204.7 to 236.1
      - 31.4
      - 217.5
    * - shift and capture
@@ -69,7 +68,7 @@ clock-report-MODE-CORNER``):
    * - shift and capture
      - TT
      - ``clk_shift0`` to ``clk_shift3``, each
-     - 291.6 to 312.7, 273.3 to 304.3, 286.7 to 311.9, 281.8 to 308.8
+     - 291.6 to 312.7, 273.3 to 304.3, 286.7 to 311.9, 281.8 to 308.7
      - 21.1, 31.0, 25.2, 27.0; 39.4 between groups
      - 300.7, 286.9, 295.9, 294.2
    * - shift and capture
@@ -80,8 +79,8 @@ clock-report-MODE-CORNER``):
      - 257.5, 243.3, 252.1, 249.0
 
 The specification's target is 350 ps of insertion and 80 ps of skew for
-``clk``, and 80 ps between the capture groups; run 24 meets both at every
-corner, with 3.5 ps to spare on the insertion at SS. In shift and capture the clock enters on ``clk_shift0`` to
+``clk``, and 80 ps between the capture groups; run 25 meets both at every
+corner, with 3.4 ps to spare on the insertion at SS. In shift and capture the clock enters on ``clk_shift0`` to
 ``clk_shift3`` and passes the same group muxes, through trunks of the same
 cells as ``clk``, so the two modes read the same arrivals, 47.0 to 50.9 ps
 later than ``clk``'s at SS (earliest against earliest, latest against
@@ -98,10 +97,10 @@ that talk to an engine must be clocked as late as the engine's own
 registers, at each corner. A top that reads the abstracts gets the latency
 from them. A top balanced to release 1.1's views must be balanced again to
 release 1.2's, because the latency moves with every tree: the mean arrival
-of ``clk`` at SS is 324.8 ps in release 1.2 (release 1.1: 312.4 ps).
+of ``clk`` at SS is 324.9 ps in release 1.2 (release 1.1: 312.4 ps).
 
 ``clk_ring`` has a tree of its own, which is not balanced to a target. The
-run 24 abstracts give its clock tree path, rising, as 283.0 to 311.7 ps at
+run 25 abstracts give its clock tree path, rising, as 283.0 to 311.7 ps at
 SS, 224.8 to 246.2 ps at TT and 194.5 to 212.3 ps at FF. The ring port
 budgets below count from the mean of that tree in the same way.
 
@@ -316,13 +315,13 @@ Power and IR
 ============
 
 ======================================  ==========  ==========================
-Case                                    Power (mW)  Source, run 24
+Case                                    Power (mW)  Source, run 25
 ======================================  ==========  ==========================
 func, sustained workload                38.615      sign-off power check, of
                                                     which macros 8.257
 func, the project's own estimate        46.345      ``scripts/ir_check.tcl``,
                                                     analysed at 1.25 times
-                                                    (57.931)
+                                                    (57.932)
 shift, every scan flop toggling         16.264      ``scripts/ir_check.tcl``
 ======================================  ==========  ==========================
 
@@ -354,7 +353,7 @@ contacts. The drop ahead of the bumps belongs to the chip, and the two add
 against the 3% per rail.
 
 ======================================  ========  ========
-Case (run 24)                           VDD       VSS
+Case (run 25)                           VDD       VSS
 ======================================  ========  ========
 func at 1.25 times the workload         0.959%    0.851%
                                         6.71 mV   5.96 mV
@@ -363,7 +362,7 @@ shift, every scan flop toggling         0.172%    0.168%
 ======================================  ========  ========
 
 Sign-off's own check gave 0.643% on VDD and 0.494% on VSS at the
-workload's power in run 24, against its bar of 2.4%.
+workload's power in run 25, against its bar of 2.4%.
 
 
 Hold margin at the top
@@ -374,7 +373,7 @@ the block can read a few picoseconds worse than in the block alone (4 to 6
 ps in the ASAP7 notes of ``signoff help closing``). The timing ECO repairs
 hold with 5 ps of margin over its extraction. The top should time the block
 with its hold uncertainty of 8 ps on ``clk`` and with the port minimum of 0
-ps from the mean arrival. In run 24 every hold check passed at sign-off,
+ps from the mean arrival. In run 25 every hold check passed at sign-off,
 with a worst hold slack of +4.3 ps (func at FF), +2.7 ps (capture at FF,
 ``wr_ready`` into ``u_egress``) and +5.8 ps (shift at FF), so the block
 gives the top under 3 ps of hold margin, under the 4 to 6 ps that flat timing may take (listed under Known
@@ -396,23 +395,15 @@ Known weaknesses
      - long keys on common 8-byte prefixes each need a resolver pass of 5
        or 6 cycles, one pair at a time
    * - DRC coverage
-     - the deck runs on 98 of the 486 windows of 10 um (run 24's drc
+     - the deck runs on 98 of the 486 windows of 10 um (run 25's drc
        report)
      - sign-off samples the windows on a die of this size
    * - SRAM timing
      - 10% derate on the macro arcs
      - the platform gives typical views only, so every path through a
        macro is an estimate
-   * - port abstract of ``rd_valid``
-     - up to 10.4 ps between abstract and block at SS (run 24, ``make
-       abstract-check``), 8.7 ps at TT, 7.5 ps at FF
-     - the port's only buffer stands 64.9 um from the pin, and the
-       abstract gives that wire as a lumped 12.04 fF pin; a top that
-       times the block by its abstracts reads ``rd_valid`` hold up to 10.4
-       ps optimistic (setup up to 7.7 ps pessimistic), so it should time
-       that port flat or keep that much hold margin on it
    * - hold margin for flat timing
-     - +2.7 ps (capture at FF, run 24)
+     - +2.7 ps (capture at FF, run 25)
      - the timing ECO repairs hold to 5 ps over its own extraction, and
        the clock buffer stage's routing took some of that back; flat timing
        at the top may read hold inside a block 4 to 6 ps worse (section

@@ -391,7 +391,7 @@ per rail with ``scripts/ir_map.py``, also when a rail fails. Each 1 um bin
 shows its worst cell supply pin, and each macro carries the drop at its own
 pin. The script fails on a missing, empty or unreadable voltage file, or when
 its worst pin differs from the check's. The figures and maps below are from
-run 24 (runs record Release 1.2 build), on the layout of the mended RTL.
+run 25 (runs record Release 1.2: rd_valid's port buffer at its pin), on the layout of the mended RTL.
 The cell power is OpenSTA's
 on the extracted layout, and the SRAM access power rests on the sheet's
 per-macro figures at the bench's access rates, so both totals are estimates.

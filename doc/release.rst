@@ -9,17 +9,14 @@ of release 1.1. It is the sorted-run merge and version resolver built with
 staggered-clock scan, in the same outline. It mends three faults of release
 1.1 in the RTL and the constraints (section Changes from release 1.1), and
 its layout is built again from the mended RTL with release 1.1's flow,
-mended in two steps (scan groups and views; runs records Release 1.2
-mends and Release 1.2 build).
+mended in three steps (scan groups, views and a port buffer stage; runs
+records Release 1.2 mends, Release 1.2 build and Release 1.2: rd_valid's
+port buffer at its pin).
 
-**Release 1.2 is open.** Its layout (run 24, runs record Release 1.2 build:
-the mended RTL through sign-off) gave SIGNOFF PASS in ``make signoff``, and every
-one of the project's own checks passed but one: the abstract check, which
-holds the Liberty abstracts within 5 ps of the block, misses on
-``rd_valid`` by up to 10.4 ps at SS, because that port's buffer stands 65
-um from its pin (section Open items). The views in ``views/`` are this
-layout's. Until the port buffer is mended and the block built and signed off
-again, release 1.1 stays the last delivered release.
+**Release 1.2 is commit 198599f** for its RTL, constraints, flow and
+views; later commits change documents and records only. Its layout (runs
+24 and 25) gave SIGNOFF PASS in ``make signoff``, and every one of the
+project's own checks passed. The views in ``views/`` are this layout's.
 
 **Release 1.1 is commit d90b8f6**, signed off in run 22 (runs record
 Release 1.1 from a fresh clone: one ``make -j4 signoff THREADS=12`` in a
@@ -52,9 +49,16 @@ Changes from release 1.1
 * The layout is new: synthesis, placement, scan groups, gate copies, chains,
   tree and routing were all built again from the mended RTL, so the chain
   file, the clock latencies and the abstracts differ from release 1.1's.
+* The flow has a port buffer stage after the Vt stage
+  (``flow/eco_port_buffers.tcl``): every port whose only cell is a buffer
+  more than 15 um from its pin gets that buffer next to the pin, so that
+  the abstract's lumped pin load is the block's own wire. In this layout
+  it moved one buffer, ``rd_valid``'s, from 65.6 um to 5.2 um.
 
 No ECO or metal patch of release 1.1's database was made: release 1.2 is
-a new run of the flow, so no patch script stands in the tree for it.
+a new run of the flow, and the port buffer stage is a stage of that flow,
+which ``make`` runs from a clean clone, so no patch script stands in the
+tree for it.
 
 
 Design and outline
@@ -89,15 +93,18 @@ the ASAP7 platform in ``$FLOW_HOME``. From a clean clone:
 * ``make release`` runs ``signoff run signoff/rondavel_mrg.toml --release``
   after the views. The release bars allow no open sign-off item.
 
-Run 24 built release 1.2's layout at 12 threads (``make -j4 signoff
-THREADS=12`` in a clean clone); it was stopped once in the timing ECO and
-went on from there in the same build folder. Its stages from synthesis
-to the GDS ran 6 h 27 min (19:51 to 23:42, with the 13 minutes of record
-23's scan-group stop, and 01:17 to 03:53), the views 19 min and ``signoff run --record`` with
-the project's checks 79 min. Release 1.1's run 22, one command from a fresh
-clone, took 5 h 35 min in all. Whether another thread count gives the
-same layout was not checked for release 1.2; its placement came out the
-same at 8 and 12 threads (runs record Release 1.2 mends).
+Runs 24 and 25 built release 1.2's layout at 12 threads (``make -j4
+signoff THREADS=12`` in a clean clone); run 24 was stopped once in the
+timing ECO and went on from there in the same build folder, and run 25
+added the port buffer stage in that folder. The stages from synthesis to
+the Vt stage ran 6 h 19 min (19:51 to 23:42, with the 13 minutes of
+record 23's scan-group stop, and 01:17 to 03:45), the port buffer stage 30
+min (with 11 min more to run its extraction and check again), the views 13 min and ``signoff run --record`` with the project's
+checks 70 min. Release 1.1's run 22, one command from a fresh clone, took
+5 h 35 min in all. No fresh clone has rebuilt release 1.2's layout in one
+command, and whether another thread count gives the same layout was not
+checked for release 1.2; its placement came out the same at 8 and 12
+threads (runs record Release 1.2 mends).
 
 Every file below lands in ``build/rondavel_mrg/`` unless its path says
 otherwise.
@@ -163,7 +170,7 @@ there too.
 Sign-off figures
 ================
 
-Figures of run 24 from ``signoff run`` and the project's checks on the
+Figures of run 25 from ``signoff run`` and the project's checks on the
 final database, with release 1.1's (run 22) beside them.
 
 .. list-table::
@@ -172,7 +179,7 @@ final database, with release 1.1's (run 22) beside them.
 
    * - Target
      - Limit
-     - Run 24, release 1.2
+     - Run 25, release 1.2
      - Run 22, release 1.1
    * - sign-off verdict
      - SIGNOFF PASS
@@ -200,11 +207,11 @@ final database, with release 1.1's (run 22) beside them.
      - +11.0 ps
    * - hold at SS and FF, func, shift and capture
      - 0 ps
-     - +4.3 ps (func, FF), +5.8 ps (shift, FF), +2.7 ps (capture, FF); at SS +17.5, +23.5 and +7.9 ps
+     - +4.3 ps (func, FF), +5.8 ps (shift, FF), +2.7 ps (capture, FF); at SS +14.2, +23.5 and +8.8 ps
      - +4.3, +5.6 and +3.0 ps at FF; at SS +10.9, +23.7 and +10.5 ps
    * - setup in shift and capture
      - 0 ps
-     - +4,710 and +4,364 ps at SS
+     - +4,710 and +4,365 ps at SS
      - +4,685 and +4,470 ps at SS
    * - slew and capacitance
      - Liberty limits
@@ -216,7 +223,7 @@ final database, with release 1.1's (run 22) beside them.
      - 37.8 ps in func and capture, 31.6 ps in shift
    * - clock insertion and skew, ``clk`` in func
      - 350 ps and 80 ps
-     - SS 346.5 ps and 37.6 ps, TT 273.6 ps and 33.1 ps, FF 236.0 ps and
+     - SS 346.6 ps and 37.6 ps, TT 273.6 ps and 33.1 ps, FF 236.1 ps and
        31.4 ps
      - SS 326.5 ps and 31.6 ps, TT 257.0 ps and 27.2 ps, FF 221.6 ps and
        26.2 ps
@@ -254,7 +261,7 @@ final database, with release 1.1's (run 22) beside them.
      - 6 of 12 pairs wrong
    * - abstract against the block
      - 5 ps
-     - 33 of 45 figures within 5 ps; ``rd_valid`` off by up to 10.4 ps (open)
+     - 45 of 45 figures within 5 ps
      - 45 of 45 figures within 5 ps
    * - size
      - about 74,000 synthesized cells
@@ -270,11 +277,8 @@ Open items
    :widths: 22 36 42
 
    * - Item
-     - Figure, run 24
+     - Figure, run 25
      - Cause
-   * - abstract against the block
-     - ``rd_valid`` in func and capture, input setup and hold: up to 10.4 ps off at SS, 8.7 ps at TT and 7.5 ps at FF, against 5 ps; every other port within 5 ps
-     - the port's only load is a ``BUFx12f`` that the placement stage's electrical repair left 64.9 um from the pin, so the abstract gives the port net as a lumped 12.04 fF pin while the block times the distributed wire; the flow moves only the south pins' port buffers to their pins (runs record Release 1.2 build)
    * - hold cells outside the SRAM inputs
      - 3.31% of instances in the final layout (4,733 hold cells, 2,903 outside the SRAM inputs) and 2.98% after the tree, against 2%; release 1.1 2.96%
      - 2,443 cells stand on functional data (run-queue entries 948, ``u_ingest`` 745, ``u_ring`` 448), which run 14 traced to flop-to-flop moves whose flops hang on different leaves; run 22 found 780 of the func endpoints before repair at ``rd_data`` inputs, whose minimum input delay is 0, and 700 of the capture endpoints across scan groups, whose capture clocks share no path (runs record Release 1.1 from a fresh clone)

@@ -216,3 +216,6 @@ What stays open
 diagnostic, run by hand after the sign-off run) reads 55.2 ps at worst on a
 tree cell input (``clkpad_h190/A``), 3 tree pins over 52 ps and none over
 60 ps; release 1.1 had one tree pin at 61.0 ps.
+
+Record 25 (runs record Release 1.2: rd_valid's port buffer at its pin) mends
+the abstract check on this layout.

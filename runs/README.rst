@@ -245,6 +245,15 @@ the stage was not reached.
      - 0
      - 0 router markers, deck clean
      - 15,101
+   * - `Release 1.2: rd_valid's port buffer at its pin <25_port_buffer.rst>`_
+     - 24737be, 198599f
+     - port buffer stage, views, make -j4 signoff (SIGNOFF PASS; every project check passed, the abstract check 45 of 45 within 5 ps)
+     - +9.9
+     - 0
+     - +2.7 (capture FF), +4.3 (func FF)
+     - 0
+     - 0 router markers, deck clean
+     - 15,101
 
 The bench figures come from ``signoff run signoff/rondavel_mrg.toml --only
 lock,design,bench,coverage,mutants`` at 12 runs (commit 59ad9ba): workload 868

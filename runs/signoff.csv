@@ -11,8 +11,8 @@ rondavel_mrg,exceptions,20
 rondavel_mrg,hold_slack_ns,0.002669
 rondavel_mrg,max_delays_ns,1.176
 rondavel_mrg,period_ns,1.176
-rondavel_mrg,power_mw,38.6149
+rondavel_mrg,power_mw,38.6148
 rondavel_mrg,setup_slack_ns,0.009875
 rondavel_mrg,synth_cells,74231
 rondavel_mrg,timed_endpoints,90981
-rondavel_mrg,wire_length_um,1.01234e+06
+rondavel_mrg,wire_length_um,1.01233e+06

@@ -11,47 +11,47 @@ block in [doc/integration.rst](doc/integration.rst).
 
 ![Routed layout at 12 runs](doc/images/routed_12_runs.png)
 
-The picture is the routed database of run 24, the release 1.2 build
-(`8_3_eco_vt.odb`, the Vt stage's result, which the final database reads),
+The picture is the routed database of run 25, the release 1.2 build
+(`8_3_eco_ports.odb`, the port buffer stage's result, which the final
+database reads),
 drawn by `make layout-image` in that build: key banks in two rows of facing
 pairs, value banks at the east end, logic in the band between; supply nets
 hidden.
 
 ## Status
 
-**Release 1.2 is open: its layout is built and signed off (SIGNOFF PASS), and one of the
-project's checks fails.** The RTL and constraints carry three mends of
-release 1.1 ([record 23](runs/23_release_1_2_mends.rst), [release
-page](doc/release.rst), section Changes from release 1.1): a tie costs 5
-cycles across key rows and 6 within one row, as the specification's tie
-schedule gives (6 and 7 before); the status field crosses into the ring as
-one snapshot, so an update never writes a mixture of two states; and the
-delivered shift constraints make every path from an earlier stagger group
-to a later one a hold check against the 1 ns offset (the relation is in
-`constraints/shift_groups.sdc`, which `make views` appends to the delivered
-`shift.sdc`; sign-off's own shift mode does not read it, because the block
-has no such path and sign-off fails an exception that matches none).
+**Release 1.2 is signed off: SIGNOFF PASS, and every one of the project's
+checks passes (run 25).** Its design, flow and views are those of commit
+198599f; later commits change documents and records only. The RTL and
+constraints carry three mends of release 1.1 ([record
+23](runs/23_release_1_2_mends.rst), [release page](doc/release.rst),
+section Changes from release 1.1): a tie costs 5 cycles across key rows
+and 6 within one row, as the specification's tie schedule gives; the status field crosses into the ring as one snapshot, so an
+update never writes a mixture of two states; and the delivered shift
+constraints make every path from an earlier stagger group to a later one a
+hold check against the 1 ns offset (the relation is in
+`constraints/shift_groups.sdc`, which `make views` appends to the
+delivered `shift.sdc`; sign-off's own shift mode does not read it, because
+the block has no such path and sign-off fails an exception that matches
+none).
 
-Run 24 ([record 24](runs/24_release_1_2_build.rst)) built the layout of
-this RTL with `make -j4 signoff THREADS=12` in a clean clone, from
-synthesis to the views (stopped once in the timing ECO and continued in the
-same build folder), then `signoff run --record` and the project's checks
-on commit 0e157f1, whose views are that run's: **SIGNOFF PASS**. Every
-project check passed but the abstract check, so `make signoff` ends in a
-failure: the Liberty abstracts hold
-`rd_valid` up to 10.4 ps off the block (SS, hold in func), against the
-check's 5 ps, because the port's only buffer stands 65 um from its pin and
-the abstract can show that wire only as a lumped load. The mend, a buffer
-next to every port's pin on every edge (the flow does it for the south
-pins only), has not been made; it is in [signoff/pending](signoff/pending)
-with the hold-cell share (3.31% in the final layout against 2%). The views
-in [views/](views) are run 24's. The integration notes (section Known
-weaknesses) list, beside the `rd_valid` abstract, the hold margin left for
-flat timing at the top: +2.7 ps at FF (capture), under the 4 to 6 ps that
-flat timing may take. The tree pin at 61.0 ps of slew that release 1.1
-listed is gone: the worst tree cell input reads 55.2 ps at TT.
+The layout of this RTL was built with `make -j4 signoff THREADS=12` in a
+clean clone, from synthesis to the views ([record
+24](runs/24_release_1_2_build.rst)), and finished by the flow's port
+buffer stage (`flow/eco_port_buffers.tcl`), which moves every port buffer
+more than 15 um from its pin next to it on the routed database and routes
+its nets again ([record 25](runs/25_port_buffer.rst)). `make -j4 signoff
+THREADS=12` on 198599f gave **SIGNOFF PASS**, and every project check
+passed, the abstract check with 45 of 45 figures within 5 ps. The views in
+[views/](views) are this layout's. Open, in
+[signoff/pending](signoff/pending): the hold-cell share (3.31% in the
+final layout against 2%). The integration notes (section Known
+weaknesses) list the hold margin left for flat timing at the top: +2.7 ps
+at FF (capture), under the 4 to 6 ps that flat timing may take. The layout
+was built in steps over runs 23 to 25 in one build folder; no fresh clone
+has rebuilt it in one command.
 
-**Release 1.1 is commit d90b8f6**, the last delivered release. Run 22
+**Release 1.1 is commit d90b8f6**, the release before. Run 22
 built it from a fresh clone of that commit with an empty build folder:
 one `make -j4 signoff THREADS=12` (5 h 35 min) gave **SIGNOFF PASS**, and
 every one of the project's own checks passed ([record
@@ -77,7 +77,7 @@ Flat timing across a hierarchy does not apply: the block is one flat
 partition with no hardened sub-blocks, so sign-off's own timing is the flat
 timing.
 
-Figures below are run 24's, the release 1.2 build at commit 0e157f1
+Figures below are run 25's, the release 1.2 build at commit 198599f
 (the flow, constraints and views of this commit; later commits change
 documents and records), where the row names it, and from an earlier run
 where it says so. Release 1.1's figures (run 22) are in the [release
@@ -85,34 +85,34 @@ page](doc/release.rst).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 groups passed; lock, frozen, antenna, levels, faults and record not applicable | `make signoff`, 24 | closed |
-| Sustained workload | at least 850 records per 1,000 cycles | 883 (870 with 12-cycle credits, 39 tie-rich) | signoff bench, 24 | closed |
-| Tie cost | 5 cycles across key rows, 6 within one | 5 and 6 (bench run `tie_latency`) | signoff bench, 24 | closed |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% lines, 98.1% branches; 96.7% and 100% | signoff coverage and mutants, 24 | closed |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass (crossings 13 of 13, the status snapshot as qualified data) | signoff, 24 | closed |
-| Status crossing | no status that the core never had | 0 torn writes in 76,005 updates | `make ring-status-sim`, 24 | closed |
-| Shift paths between groups | a hold check against the 1 ns offset | 12 pairs as expected on the delivered `shift.sdc` (group 0 to 1: hold -939.8 ps) | `make shift-group-check`, 24 | closed |
-| Setup at SS, func | 0 ps | +9.9 ps (release 1.1: +11.0 ps) | signoff slack, 24 | closed |
-| Hold at SS and FF, func | 0 ps | +4.3 ps at FF, +17.5 ps at SS | signoff slack, 24 | closed |
-| Shift hold, SS and FF | 0 ps | +23.5 ps at SS, +5.8 ps at FF | signoff slack, 24 | closed |
-| Capture hold, SS and FF | 0 ps | +7.9 ps at SS, +2.7 ps at FF (release 1.1: +3.0 ps at FF) | signoff slack, 24 | closed |
-| Shift and capture setup | 0 ps | +4,710 ps and +4,364 ps at SS | signoff slack, 24 | closed |
-| Slew, capacitance | Liberty limits | 0 pins over in every mode and corner; worst slew 319.6 ps against 320 ps at SS | signoff electrical, 24 | closed |
-| Clock pin slew at TT | 60 ps | 48.6 ps at worst in func and capture, 31.5 ps in shift (register and macro clock pins; tree cell inputs 55.2 ps at worst, `scripts/clock_slew.tcl`) | signoff clocks, 24 | closed |
-| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 308.9 to 346.5 ps, 37.6 ps; TT 240.4 to 273.6 ps, 33.1 ps; FF 204.7 to 236.0 ps, 31.4 ps (release 1.1: SS 294.9 to 326.5 ps, 31.6 ps) | `scripts/clock_report.tcl`, extracted, 24 | closed |
-| Capture skew between groups | 80 ps | 41.5 ps SS, 39.4 ps TT, 38.9 ps FF (release 1.1: 47.3, 40.6, 38.8 ps) | `scripts/clock_report.tcl`, 24 | closed |
-| Routing | no marker, no open or short | 0 markers, opens and shorts | flow and signoff routing, 24 | closed |
-| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 24 | closed |
-| IR at the workload's power | 2.4% | VDD 0.643%, VSS 0.494% | signoff ir, 24 | closed |
-| IR at 1.25 times the workload | 3% per rail | VDD 0.959%, VSS 0.851% (release 1.1: 0.904%, 0.693%) | `scripts/ir_check.tcl`, 24 | closed |
-| IR in shift, every scan flop toggling | 3% per rail | VDD 0.172%, VSS 0.168% | `scripts/ir_check.tcl`, 24 | closed |
-| SLVT share | at most 32% of instances | 7.05% | `scripts/vt_share.py`, 24 | closed |
-| Scan chains | 32, eight a group, within 5% | 32 chains of 630 to 631 flops; shift simulation of the final netlist (20,162 flop states, no mismatch) and the shift-capture-shift simulation pass | chain rules, 24 | closed |
-| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 24 | closed |
-| Abstract against the block | 5 ps | 33 of 45 figures within 5 ps; `rd_valid` in func and capture off by up to 10.4 ps at SS (hold), 8.7 ps at TT, 7.5 ps at FF | `make abstract-check`, 24 | open |
-| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 24 | closed |
-| Hold cells | below 2% outside the SRAM inputs | 4,310 after the tree (4.98%), 2.98% outside the SRAM inputs; 4,733 (5.40%) and 3.31% in the final layout (release 1.1: 2.96%) | `scripts/hold_cells.py`, 24 | open |
-| Size | about 74,000 synthesized cells (corrected plan) | 74,231 synthesized; 87,704 standard cells in the final layout beside taps and fill, 4,733 of them hold cells | signoff size, `scripts/hold_cells.py`, 24 | closed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 groups passed; lock, frozen, antenna, levels, faults and record not applicable | `make signoff`, 25 | closed |
+| Sustained workload | at least 850 records per 1,000 cycles | 883 (870 with 12-cycle credits, 39 tie-rich) | signoff bench, 25 | closed |
+| Tie cost | 5 cycles across key rows, 6 within one | 5 and 6 (bench run `tie_latency`) | signoff bench, 25 | closed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% lines, 98.1% branches; 96.7% and 100% | signoff coverage and mutants, 25 | closed |
+| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass (crossings 13 of 13, the status snapshot as qualified data) | signoff, 25 | closed |
+| Status crossing | no status that the core never had | 0 torn writes in 76,005 updates | `make ring-status-sim`, 25 | closed |
+| Shift paths between groups | a hold check against the 1 ns offset | 12 pairs as expected on the delivered `shift.sdc` (group 0 to 1: hold -939.8 ps) | `make shift-group-check`, 25 | closed |
+| Setup at SS, func | 0 ps | +9.9 ps (release 1.1: +11.0 ps) | signoff slack, 25 | closed |
+| Hold at SS and FF, func | 0 ps | +4.3 ps at FF, +14.2 ps at SS (`rd_valid`) | signoff slack, 25 | closed |
+| Shift hold, SS and FF | 0 ps | +23.5 ps at SS, +5.8 ps at FF | signoff slack, 25 | closed |
+| Capture hold, SS and FF | 0 ps | +8.8 ps at SS, +2.7 ps at FF (release 1.1: +3.0 ps at FF) | signoff slack, 25 | closed |
+| Shift and capture setup | 0 ps | +4,710 ps and +4,365 ps at SS | signoff slack, 25 | closed |
+| Slew, capacitance | Liberty limits | 0 pins over in every mode and corner; worst slew 319.6 ps against 320 ps at SS | signoff electrical, 25 | closed |
+| Clock pin slew at TT | 60 ps | 48.6 ps at worst in func and capture, 31.5 ps in shift (register and macro clock pins; tree cell inputs 55.2 ps at worst in run 24, `scripts/clock_slew.tcl`, not run again since no clock cell or wire moved) | signoff clocks, 25 | closed |
+| Clock insertion and skew, func | 350 ps, 80 ps at every corner | SS 308.9 to 346.6 ps, 37.6 ps; TT 240.5 to 273.6 ps, 33.1 ps; FF 204.7 to 236.1 ps, 31.4 ps (release 1.1: SS 294.9 to 326.5 ps, 31.6 ps) | `scripts/clock_report.tcl`, extracted, 25 | closed |
+| Capture skew between groups | 80 ps | 41.5 ps SS, 39.4 ps TT, 38.9 ps FF (release 1.1: 47.3, 40.6, 38.8 ps) | `scripts/clock_report.tcl`, 25 | closed |
+| Routing | no marker, no open or short | 0 markers, opens and shorts | flow and signoff routing, 25 | closed |
+| DRC and LVS | deck clean, ports traced | DRC and LVS pass | signoff drc, lvs, 25 | closed |
+| IR at the workload's power | 2.4% | VDD 0.643%, VSS 0.494% | signoff ir, 25 | closed |
+| IR at 1.25 times the workload | 3% per rail | VDD 0.959%, VSS 0.851% (release 1.1: 0.904%, 0.693%) | `scripts/ir_check.tcl`, 25 | closed |
+| IR in shift, every scan flop toggling | 3% per rail | VDD 0.172%, VSS 0.168% | `scripts/ir_check.tcl`, 25 | closed |
+| SLVT share | at most 32% of instances | 7.05% | `scripts/vt_share.py`, 25 | closed |
+| Scan chains | 32, eight a group, within 5% | 32 chains of 630 to 631 flops; shift simulation of the final netlist (20,162 flop states, no mismatch) and the shift-capture-shift simulation pass | chain rules, 25 | closed |
+| scan_en timing | 0 ps at every SE and gate pin, SS and FF | pass in shift and capture at SS and FF | `scripts/scan_en_check.tcl`, 25 | closed |
+| Abstract against the block | 5 ps | 45 of 45 figures within 5 ps; worst -2.77 ps at SS (`ring_si`, input hold in func), -1.72 ps at TT, -1.05 ps at FF | `make abstract-check`, 25 | closed |
+| Floorplan rules | 30 rules | 30 of 30 on `9_final.odb` | `scripts/check_floorplan.py`, 25 | closed |
+| Hold cells | below 2% outside the SRAM inputs | 4,310 after the tree (4.98%), 2.98% outside the SRAM inputs; 4,733 (5.40%) and 3.31% in the final layout (release 1.1: 2.96%) | `scripts/hold_cells.py`, 25 | open |
+| Size | about 74,000 synthesized cells (corrected plan) | 74,231 synthesized; 87,704 standard cells in the final layout beside taps and fill, 4,733 of them hold cells | signoff size, `scripts/hold_cells.py`, 25 | closed |
 
 The sheet planned about 50,000 instances. The specification's size section
 derives the corrected plan of about 74,000 synthesized cells at 12 runs:
@@ -121,16 +121,16 @@ on every bit, and the output queue holds about 3,100 flops.
 
 ## Views
 
-`make views` writes the GDS, the netlist with and without physical cells,
+`make gds` writes the GDS; `make views` writes the netlist with and without physical cells,
 SPEF at SS, TT and FF, the abstract LEF with the M8 and M9 straps as supply
 pins, a Liberty abstract for each mode at SS, TT and FF, the SDC of each mode
 (the delivered `shift.sdc` with the group relation of
 `constraints/shift_groups.sdc` appended) and the chain file into
 `build/rondavel_mrg/views/`. The LEF and the nine Liberty files are
-committed in [views/](views) from run 24, the release 1.2 build, and
+committed in [views/](views) from run 25, the release 1.2 build, and
 sign-off holds them equal to what the flow builds; the chain file of that
-build is committed beside them as a copy. The `rd_valid` arcs of the
-Liberty files are off the block by up to 10.4 ps (see the status). IR maps
+build is committed beside them as a copy. The abstract check holds every
+port's figures in the Liberty files within 5 ps of the block. IR maps
 per rail are in [doc/images](doc/images) and [doc/power.rst](doc/power.rst).
 
 ## Building and testing
