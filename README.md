@@ -155,7 +155,7 @@ runs to survive a fresh clone.
 | `make shift-group-check` | the delivered shift constraints on one scan link for each pair of stagger groups: hold must fail by the offset from an earlier group to a later one and pass the other way |
 | `make hold-causes` | a diagnostic, not a check: the hold endpoints under the repair margin by kind of path (SRAM input, input port, same or different scan group) on the databases that the func and capture hold repairs read |
 
-`make test` took 37 minutes on commit 6f2bb9f from a clean clone as CI runs it (empty home, `CI=true`), on 15 cores with nothing else running: 13 passed, 0 failed. In run 22 at 12 threads (a fresh clone, `make -j4 signoff THREADS=12`), the flow took 4 h 31 min from synthesis to the GDS (the timing ECO 57 min, the clock buffer stage 54 min), the views 15 min and the sign-off run with the project's checks 49 min; 5 h 35 min in all. Run 24, on the mended RTL, ran 6 h 27 min from synthesis to the GDS (the timing ECO 92 min, the clock buffer stage 76 min), the views 19 min and the sign-off run with the project's checks 79 min.
+`make test` took 40 minutes on commit f3c7475 from a clean clone as CI runs it (empty home, `CI=true`), on 15 cores with nothing else running: 13 passed, 0 failed. In run 22 at 12 threads (a fresh clone, `make -j4 signoff THREADS=12`), the flow took 4 h 31 min from synthesis to the GDS (the timing ECO 57 min, the clock buffer stage 54 min), the views 15 min and the sign-off run with the project's checks 49 min; 5 h 35 min in all. Run 24, on the mended RTL, ran 6 h 27 min from synthesis to the GDS (the timing ECO 92 min, the clock buffer stage 76 min), the views 19 min and the sign-off run with the project's checks 79 min.
 
 ## Layout of the repository
 
