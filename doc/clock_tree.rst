@@ -383,7 +383,7 @@ buffer, the tree read 295.4 to 326.4 ps with 30.9 ps of skew at SS on the
 ECO's extraction, the capture groups 48.7 ps apart (run 20). Run 20's
 build stopped in the clock buffer stage's routing; with that stage routing
 every net again, run 21 built the release 1.1 layout from a clean clone and
-signed it off. On its final layout with the views' SPEF, ``clk`` in func
+gave SIGNOFF PASS. On its final layout with the views' SPEF, ``clk`` in func
 reads 294.9 to 326.5 ps with 31.6 ps of skew at SS, 229.8 to 257.0 ps with 27.2 ps at TT and 195.4 to 221.6 ps with 26.2 ps at FF, and the capture
 groups arrive 47.3 ps apart at SS (``scripts/clock_report.tcl``, run 21).
 The flop and macro clock pins reach at most 37.8 ps of slew at TT

@@ -16,11 +16,15 @@ port buffer at its pin).
 **Release 1.2 is commit 198599f** for its RTL, constraints, flow and
 views; later commits change documents and records only. Its layout (runs
 24 and 25) gave SIGNOFF PASS in ``make signoff``, and every one of the
-project's own checks passed. The views in ``views/`` are this layout's.
+project's own checks passed. **Release 1.2 is not signed off**: the
+hold-cell share stays open in ``signoff/pending`` (section Open items),
+and no clean checkout has built this layout in one ``make signoff``. The
+views in ``views/`` are this layout's.
 
-**Release 1.1 is commit d90b8f6**, signed off in run 22 (runs record
+**Release 1.1 is commit d90b8f6**, built in run 22 (runs record
 Release 1.1 from a fresh clone: one ``make -j4 signoff THREADS=12`` in a
-fresh clone, SIGNOFF PASS and every project check passed, 5 h 35 min). Its
+fresh clone, SIGNOFF PASS and every project check passed, with the
+hold-cell share open, 5 h 35 min). Its
 views are those of that commit. Release 1.0 (commit a2438c7, run 15) stays
 rebuildable from its commit; it met every sign-off check but missed the
 clock targets at SS.
@@ -141,8 +145,8 @@ otherwise.
      - ``make views``
    * - SDC per mode
      - ``views/func.sdc`` and ``capture.sdc``, copies of ``constraints/``
-       as signed off; ``views/shift.sdc``, ``constraints/shift.sdc`` as
-       signed off followed by ``constraints/shift_groups.sdc``, the
+       as sign-off reads them; ``views/shift.sdc``, ``constraints/shift.sdc``
+       as sign-off reads it, followed by ``constraints/shift_groups.sdc``, the
        relation between the stagger groups for the top
      - ``make views``
    * - chain definitions
@@ -282,6 +286,9 @@ Open items
    * - hold cells outside the SRAM inputs
      - 3.31% of instances in the final layout (4,733 hold cells, 2,903 outside the SRAM inputs) and 2.98% after the tree, against 2%; release 1.1 2.96%
      - 2,443 cells stand on functional data (run-queue entries 948, ``u_ingest`` 745, ``u_ring`` 448), which run 14 traced to flop-to-flop moves whose flops hang on different leaves; run 22 found 780 of the func endpoints before repair at ``rd_data`` inputs, whose minimum input delay is 0, and 700 of the capture endpoints across scan groups, whose capture clocks share no path (runs record Release 1.1 from a fresh clone)
+   * - one-command build from a clean checkout
+     - none for this layout
+     - run 24 stopped once in the timing ECO and went on in its build folder, and run 25 added the port buffer stage in that folder (section Rebuilding)
 
 The known weaknesses that stay (tie-rich rate, DRC window sample,
 typical-only SRAM views, the surviving mutant and the hold margin left

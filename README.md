@@ -20,8 +20,11 @@ hidden.
 
 ## Status
 
-**Release 1.2 is signed off: SIGNOFF PASS, and every one of the project's
-checks passes (run 25).** Its design, flow and views are those of commit
+**Release 1.2 is not signed off.** `make signoff` on 198599f gave
+SIGNOFF PASS and every project check passed (run 25), but the hold-cell
+share (3.31% in the final layout against 2%) stays open in
+[signoff/pending](signoff/pending), and no clean checkout has built this
+layout in one `make signoff`. Its design, flow and views are those of commit
 198599f; later commits change documents and records only. The RTL and
 constraints carry three mends of release 1.1 ([record
 23](runs/23_release_1_2_mends.rst), [release page](doc/release.rst),
@@ -35,26 +38,25 @@ delivered `shift.sdc`; sign-off's own shift mode does not read it, because
 the block has no such path and sign-off fails an exception that matches
 none).
 
-The layout of this RTL was built with `make -j4 signoff THREADS=12` in a
-clean clone, from synthesis to the views ([record
-24](runs/24_release_1_2_build.rst)), and finished by the flow's port
-buffer stage (`flow/eco_port_buffers.tcl`), which moves every port buffer
-more than 15 um from its pin next to it on the routed database and routes
-its nets again ([record 25](runs/25_port_buffer.rst)). `make -j4 signoff
-THREADS=12` on 198599f gave **SIGNOFF PASS**, and every project check
-passed, the abstract check with 45 of 45 figures within 5 ps. The views in
-[views/](views) are this layout's. Open, in
-[signoff/pending](signoff/pending): the hold-cell share (3.31% in the
-final layout against 2%). The integration notes (section Known
-weaknesses) list the hold margin left for flat timing at the top: +2.7 ps
-at FF (capture), under the 4 to 6 ps that flat timing may take. The layout
-was built in steps over runs 23 to 25 in one build folder; no fresh clone
-has rebuilt it in one command.
+Run 24 built the layout of this RTL with `make -j4 signoff THREADS=12`,
+begun in a clean clone and, after one stop in the timing ECO, continued in
+the same build folder, from synthesis to the views ([record
+24](runs/24_release_1_2_build.rst)). Run 25 then ran the flow's port
+buffer stage (`flow/eco_port_buffers.tcl`) in that folder, which moves
+every port buffer more than 15 um from its pin next to it on the routed
+database and routes its nets again, and ran its extraction and check
+steps a second time by hand after a script fix ([record
+25](runs/25_port_buffer.rst)). The abstract check gave 45 of 45 figures
+within 5 ps. The views in [views/](views) are this layout's. The
+integration notes (section Known weaknesses) list the hold margin left
+for flat timing at the top: +2.7 ps at FF (capture), under the 4 to 6 ps
+that flat timing may take.
 
-**Release 1.1 is commit d90b8f6**, the release before. Run 22
-built it from a fresh clone of that commit with an empty build folder:
-one `make -j4 signoff THREADS=12` (5 h 35 min) gave **SIGNOFF PASS**, and
-every one of the project's own checks passed ([record
+**Release 1.1 is commit d90b8f6**, the release before; it is not signed
+off either. Run 22 built it from a fresh clone of that commit with an
+empty build folder: one `make -j4 signoff THREADS=12` (5 h 35 min) gave
+SIGNOFF PASS, and every one of the project's own checks passed, with its
+hold-cell share (2.96%) open ([record
 22](runs/22_release_1_1_fresh_clone.rst)). Its views are those of that
 commit. Release 1.0 (commit a2438c7, run 15, [record
 15](runs/15_release_clean_clone.rst)) stays rebuildable from its commit;
